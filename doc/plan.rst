@@ -1,0 +1,381 @@
+=====================================
+HDRP pre-processor: design plan
+=====================================
+
+HDRP is the encoder-side SL-HDR pre-processor of the broadcast encoder chip. It takes 10-bit PQ Y'CbCr 4:2:2 video (BT.2020, narrow range) at two pixels per clock, maps it to 10-bit SDR 4:2:0 with per-frame luma and chroma curves, and sends the per-frame parameters and statistics that a decoder needs to rebuild the HDR picture. The block is one flat ASAP7 design clocked at 1.125 GHz (888 ps). It has about 50,000 placed cells and four 256x128 single-port SRAMs (``fakeram_256x128``), which hold one line of chroma for the vertical 4:2:2 to 4:2:0 reduction. The chip has one instance, sized for one 8K60 program.
+
+Ports, registers and packet formats are in the interface document (*HDRP interface*). This plan defines every operation bit-exactly, and the Python reference model (``model/``) follows it bit for bit.
+
+Data flow
+=========
+
+Every beat carries two pixels, lane 0 (even pixel) and lane 1 (odd pixel). Both lanes run side by side through one pipeline that never stalls. Back-pressure from the SDR port is absorbed by an output buffer, and the input is only accepted while that buffer has room.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - function
+   * - input stage
+     - ``hdrp_input``
+     - port registers, configuration decode and registers, frame and line counters, padding, input hold-off
+   * - statistics
+     - ``hdrp_stats``
+     - 64-bin luma histogram, minimum, maximum, luma sum and pixel count
+   * - curve register file
+     - ``hdrp_curve_file``
+     - four tables of N 12-bit entries, one write port, eight two-entry read ports and one for the engine
+   * - interpolator
+     - ``hdrp_interp``
+     - one piecewise-linear read, eight instances
+   * - forward mapper
+     - ``hdrp_fwd_map``
+     - luma curve in both lanes, chroma scale, vertical chroma average
+   * - line buffer
+     - ``hdrp_line_buffer``
+     - packs four beats into one SRAM word, prefetches on odd lines
+   * - decoder model
+     - ``hdrp_dec_model``
+     - inverse curves on the SDR output, error sums in 16 luma bands
+   * - parameter engine
+     - ``hdrp_param_engine``
+     - parameter selection, smoothing, scene cut, band trims, curve generation
+   * - metadata output
+     - ``hdrp_meta_out``
+     - packet framing on the 32-bit metadata port
+   * - output buffer
+     - ``hdrp_out_buffer``
+     - 16-entry elastic buffer ahead of the SDR port, credits for the input
+
+The eight interpolators are two per table. Lane 0 reads the forward luma curve at Y0 and the inverse luma and inverse chroma curves at its SDR luma. Lane 1 does the same for pixel 1. The two chroma scale readers serve the two lines of a 4:2:0 pair: one reads at the co-sited luma of the previous (even) line, taken from the pair sum stored in the line buffer, and the other at the co-sited luma of the current line.
+
+Number formats
+==============
+
+Notation
+--------
+
+All values are integers. ``floor`` is rounding toward minus infinity, also for negative values, so a right shift of a two's-complement value is ``floor``. We use three helpers:
+
+* ``rnd(v, s) = floor((v + 2^(s-1)) / 2^s)`` for ``s >= 1``. This is round to nearest with ties up (toward plus infinity), for signed and unsigned ``v``.
+* ``rdiv(a, b) = floor((2a + b) / (2b))`` for ``a >= 0`` and ``b > 0``. This is ``a / b`` rounded to nearest with ties up.
+* ``clamp(v, lo, hi) = min(max(v, lo), hi)``.
+
+Samples
+-------
+
+Input and output samples are 10-bit narrow range. Luma is clamped to 64 to 940 and chroma to 64 to 960. Chroma is offset binary about 512. Input samples outside narrow range are accepted as they are.
+
+Curves
+------
+
+Each of the four tables has N entries of 12 bits, where ``N = 2^n + 1`` and ``n`` is 4, 5 or 6 (N = 17, 33 or 65, planned 33). Entry ``i`` sits at code ``x_i = i * 2^F`` with ``F = 10 - n``, so the last entry sits at code 1024, one past the largest sample.
+
+.. list-table::
+   :header-rows: 1
+
+   * - table
+     - indexed by
+     - entry format
+     - range
+   * - forward luma (``LUMA``)
+     - HDR luma code
+     - unsigned 10.2 (SDR luma times 4)
+     - 256 to 3760
+   * - chroma scale (``SCALE``)
+     - HDR co-sited luma code
+     - unsigned 1.11
+     - 128 to 4095 (0.0625 to 1.9995)
+   * - inverse luma (``INVLUMA``)
+     - SDR luma code
+     - unsigned 10.2 (HDR luma times 4)
+     - 0 to 4092
+   * - inverse chroma (``INVCHROMA``)
+     - SDR luma code
+     - unsigned 4.8
+     - 128 to 4095 (0.5 to 15.996)
+
+The inverse chroma range follows from the scale range. The scale lies between 1/16 and 2, so its inverse lies between 1/2 and 16. The format 4.8 holds that range with at least 7 significant bits, and saturates one least significant bit below 16.
+
+Interpolation
+-------------
+
+A read at a 10-bit code ``x`` uses index ``i = x >> F`` and fraction ``f = x mod 2^F``, and returns the unrounded value
+
+``interp(T, x) = T[i] * 2^F + (T[i+1] - T[i]) * f``
+
+which has ``12 + F`` bits, ``F`` of them fractional. Each use rounds it once, as given below. Index and fraction are bit slices of ``x``, and ``i + 1 <= N - 1`` always holds. The tables are split into even and odd banks, so one read takes entry ``i`` from one bank and ``i + 1`` from the other.
+
+Forward mapper
+==============
+
+Luma
+----
+
+Each lane maps its luma on every line:
+
+``Y'_k = clamp(rnd(interp(LUMA, Y_k), F + 2), 64, 940)`` for ``k = 0, 1``.
+
+Chroma
+------
+
+The co-sited luma of a beat is ``c = (P + 1) >> 1``, where ``P = Y0 + Y1`` is the 11-bit pair sum. Its chroma scale is
+
+``s = rnd(interp(SCALE, c), F)`` (12 bits, 1.11).
+
+Chroma is reduced from 4:2:2 to 4:2:0 vertically, one output sample for each pair of lines 2t and 2t+1 of a frame (line numbers count from 0). The even line's pair sum and chroma (``P_e``, ``Cb_e``, ``Cr_e``) are stored in the line buffer at their beat position. On the odd line, each beat ``(P_o, Cb_o, Cr_o)`` meets the even line's beat at the same position, and for ``C`` in ``Cb`` and ``Cr``:
+
+``C_out = clamp(512 + rnd((C_e - 512) * s_e + (C_o - 512) * s_o, 12), 64, 960)``
+
+where ``s_e`` and ``s_o`` are the scales at the even and odd line's co-sited luma. Each line's chroma is scaled by its own factor before the average, and the sum is rounded once.
+
+Output beats
+------------
+
+An even line's beats carry ``Y'0`` and ``Y'1`` with both chroma fields zero and ``tuser[1]`` low. An odd line's beats carry ``Y'0``, ``Y'1``, ``Cb_out`` and ``Cr_out`` with ``tuser[1]`` high. ``tuser[0]`` marks the first beat of a frame and ``tlast`` the last beat of each line.
+
+Decoder model
+=============
+
+The decoder model inverse-maps the SDR output as a per-pixel decoder would, and adds up the reconstruction error in 16 bands of HDR luma. For each pixel ``k`` of every line:
+
+``Yr_k = clamp(rnd(interp(INVLUMA, Y'_k), F + 2), 64, 940)``, and the luma error is ``|Yr_k - Y_k|``.
+
+On an odd line both pixels of a beat receive the beat's 4:2:0 chroma sample, and each pixel rebuilds it with the inverse chroma factor at its own SDR luma:
+
+``q_k = rnd(interp(INVCHROMA, Y'_k), F)`` (12 bits, 4.8),
+
+``Cr_k = clamp(512 + rnd((C_out - 512) * q_k, 8), 64, 960)`` for ``C`` in ``Cb`` and ``Cr``,
+
+and the chroma error is ``|Cbr_k - Cb_o| + |Crr_k - Cr_o|``, taken against the odd line's HDR chroma. Even lines have no chroma error. Chroma error at a vertical luma edge, where the even line's chroma differs from the odd line's, is part of what this decoder sees.
+
+The pixel's error ``E_k`` (luma error, plus chroma error on odd lines) is added to band ``b = Y_k[9:6]``:
+
+``BAND[b] = min(BAND[b] + E_k, 2^32 - 1)``.
+
+When both pixels of a beat fall in one band, both errors are added in the same cycle.
+
+Statistics
+==========
+
+Every video pixel of a frame, padded ones included, updates the statistics in both lanes in the cycle after the input register:
+
+* ``BIN[Y[9:4]]`` (64 bins, 26 bits). A bin that both lanes hit grows by two.
+* ``MIN`` and ``MAX`` of the luma (10 bits), ``SUM`` of the luma (35 bits) and ``COUNT`` of the pixels (26 bits).
+
+Each bin holds its own 26-bit register and incrementer, which adds 0, 1 or 2 from the two lanes' registered one-hot bin decodes, so the read, increment and write-back of a bin complete in one cycle inside the bin. 26 bits hold a full 8K frame (33,177,600 pixels) in one bin. The 64-way read mux serves the engine and the metadata unit outside that loop.
+
+Parameter engine
+================
+
+After the last beat of a frame has entered the pipeline, the engine runs a load: it reads frame N's statistics and band errors, selects the parameters for frame N+1, and writes all four curve tables. The pipeline is drained and the input is held off during the whole load, so a table never changes under a frame and one bank is enough.
+
+Settings
+--------
+
+The engine reads these configuration registers (addresses in *HDRP interface*): ``LO_THRESHOLD`` and ``HI_THRESHOLD`` (10 bits, in 1/1024 of the pixel count), ``SMOOTHING`` (``alpha``, 0 to 256, in 1/256), ``SCENE_THRESHOLD`` (10 bits), ``KNEE_TARGET`` (``K``, SDR code 65 to 939), ``SATURATION`` (``SAT``, 8 bits, 1.7) and ``BAND_LIMIT[0..15]`` (16 bits each). They cannot change during a load, because configuration beats arrive on the held-off input.
+
+History
+-------
+
+The engine keeps ``lo_s``, ``hi_s`` and ``mean_s`` (the smoothed parameters, 10 bits each), ``prev_mean`` (the previous frame's raw mean, 10 bits), ``trim[0..15]`` (4 bits each) and ``first`` (1 bit). Reset sets them to ``lo_s = 64``, ``hi_s = 940``, ``mean_s = 502``, ``prev_mean = 502``, all trims 0 and ``first = 1``.
+
+Steps of a frame load
+---------------------
+
+1. **Drain.** Wait 24 cycles, so that the last pixel has reached every accumulator.
+2. **Scan.** Read the bins in order 0 to 63 and form the running sum ``cum_b = BIN[0] + ... + BIN[b]``. With ``lo_count = (COUNT * LO_THRESHOLD) >> 10`` and ``hi_count = COUNT - ((COUNT * HI_THRESHOLD) >> 10)``:
+
+   * ``lo_pct = 16 * (least b with cum_b > lo_count)``,
+   * ``hi_pct = 16 * (least b with cum_b >= hi_count) + 15``,
+   * ``lo_r = min(lo_pct, 959)`` and ``hi_r = max(hi_pct, lo_r + 64)``.
+
+   Both bins exist, because ``cum_63 = COUNT``, ``LO_THRESHOLD < 1024`` and ``COUNT > 0``.
+3. **Mean and scene cut.** ``mean_r = floor(SUM / COUNT)``. ``cut = first or |mean_r - prev_mean| > SCENE_THRESHOLD``. Then ``prev_mean = mean_r`` and ``first = 0``.
+4. **Smoothing.** For each ``p`` in ``lo``, ``hi`` and ``mean``: if ``cut``, ``p_s = p_r``; otherwise ``p_s = p_s + floor(((p_r - p_s) * alpha + 128) / 256)``. Then ``hi_s = max(hi_s, lo_s + 64)``. The correction keeps the curve's two ends at least 64 codes apart, which rounding alone would not, since it can move both ends by a code each frame. ``lo_s`` never exceeds 959, so ``hi_s`` stays within 10 bits.
+5. **Trims.** For each band ``b``: ``over_b = BAND[b] > (BAND_LIMIT[b] << 12)`` and ``trim[b] = min(15, (cut ? 0 : trim[b]) + over_b)``. A band whose reconstruction error exceeds its limit loses a sixteenth of its chroma gain per frame, and a scene cut gives all gains back.
+6. **Curves**, from ``lo = lo_s``, ``hi = hi_s``, ``m = clamp(mean_s, lo + 1, hi - 1)`` (the knee) and ``K`` (the knee's SDR target), as below.
+
+Curve generation
+----------------
+
+**Slopes.** ``A1 = floor(((K - 64) << 18) / (m - lo))`` and ``A2 = floor(((940 - K) << 18) / (hi - m))``, the two segments' slopes in 10.2 units per code with 16 fractional bits.
+
+**Forward luma**, for ``i = 0 .. N-1`` and ``x = x_i``:
+
+* ``x <= lo``: ``L_i = 256``
+* ``x >= hi``: ``L_i = 3760``
+* ``x <= m``: ``L_i = 256 + rnd((x - lo) * A1, 16)``
+* otherwise: ``L_i = 4K + rnd((x - m) * A2, 16)``
+
+and then ``L_i = clamp(L_i, 256, 3760)``.
+
+**Chroma scale**, for ``i = 0 .. N-1``: with ``xc = max(x_i, 64)``,
+
+* ``r_i = min(8191, floor(((L_i - 192) << 11) / (4 * (xc - 48))))``, the ratio of SDR to HDR luma above an offset of 48 codes,
+* ``g_i = rnd(r_i * SAT, 7)``,
+* ``s_i = rnd(g_i * (16 - trim[min(x_i >> 6, 15)]), 4)``,
+* ``SCALE[i] = clamp(s_i, 128, 4095)``.
+
+**Inverse luma**, for ``j = 0 .. N-1`` and ``y = x_j`` (an SDR code):
+
+* ``y <= 64``: ``I_j = 4 * lo``
+* ``y >= 940``: ``I_j = 4 * hi``
+* ``y <= K``: ``I_j = 4 * lo + rdiv((y - 64) * (m - lo) * 4, K - 64)``
+* otherwise: ``I_j = 4 * m + rdiv((y - K) * (hi - m) * 4, 940 - K)``
+
+**Inverse chroma**, for ``j = 0 .. N-1``: ``h = min(rnd(I_j, 2), 1023)``, ``s = rnd(interp(SCALE, h), F)`` on the scale table just written, and ``INVCHROMA[j] = min(4095, rdiv(2^19, s))``.
+
+Tables are written in the order ``LUMA``, ``SCALE``, ``INVLUMA``, ``INVCHROMA``, each from entry 0 up, and the load ends with the last ``INVCHROMA`` write.
+
+Reset load
+----------
+
+When reset ends, the engine runs a load without steps 1 to 5: the history keeps its reset values, and the curves are generated from them with the configuration registers' reset values. The metadata unit sends packet 0 with the statistics words zero and the flag ``STATS_EMPTY`` set. The first frame after reset counts as a scene cut, through ``first``.
+
+Schedule and cycle count
+------------------------
+
+The engine holds one radix-4 divider (two quotient bits a cycle) and one multiplier, and writes one table entry a cycle. The count below is the plan for the RTL at each legal N, from the frame's last accepted beat to the last table write. The bench measures it at the built N.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+     - N = 17
+     - N = 33
+     - N = 65
+   * - drain
+     - 24
+     - 24
+     - 24
+     - 24
+   * - scan (64 bins and pipeline)
+     - 70
+     - 70
+     - 70
+     - 70
+   * - mean (10-bit quotient), cut, smoothing, trims
+     - 30
+     - 30
+     - 30
+     - 30
+   * - slopes (two 28-bit quotients)
+     - 36
+     - 36
+     - 36
+     - 36
+   * - forward luma
+     - 2N + 4
+     - 38
+     - 70
+     - 134
+   * - chroma scale (13-bit quotient per entry)
+     - 11N
+     - 187
+     - 363
+     - 715
+   * - inverse luma (12-bit quotient per entry)
+     - 10N
+     - 170
+     - 330
+     - 650
+   * - inverse chroma (interpolated read, 13-bit quotient)
+     - 12N
+     - 204
+     - 396
+     - 780
+   * - total
+     - 164 + 35N
+     - 759
+     - 1319
+     - 2439
+
+Every legal N fits the requirement of 4,000 cycles with at least 1,500 to spare, so the RTL may take up to 60% more than this plan at N = 65 and still meet it. A radix-2 divider alone would take about 4,100 cycles at N = 65.
+
+Frame timing
+============
+
+A frame opens on a video beat with ``tuser[0]``. After reset and after each frame, video beats are dropped and counted until the next ``tuser[0]``, so a slip in framing lasts one frame at most. A line closes on ``tlast`` or at the configured width, whichever comes first, and a frame closes at the configured line count or at an early ``tuser[0]``. The interface document gives the pad or truncate rule for each short or long case.
+
+After the frame's last beat, the input stage drops ``pix_in_tready`` and holds the input off until the load has ended and the metadata packet's last word has been accepted. The statistics, band errors, dropped-beat count and error flags are then cleared, and the input reopens. A metadata sink that stalls extends the hold-off but not the load, and no data is lost. An 8K60 source has hundreds of thousands of blanking cycles per frame, so in service the hold-off never reaches the source.
+
+Pipeline and latency
+====================
+
+The SDR port carries the luma and chroma of the same two pixels on one beat, so both have the same latency.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - lanes
+     - chroma
+   * - 1
+     - input port register
+     - input port register
+   * - 2
+     - curve index and fraction
+     - pair sums, co-sited luma, previous-line word unpacked
+   * - 3
+     - curve read (two entries)
+     - scale read for both lines
+   * - 4
+     - interpolation multiply-add
+     - scale interpolation
+   * - 5
+     - round, clamp, SDR luma
+     - chroma times scale, both lines
+   * - 6
+     - spare
+     - vertical average, round, clamp
+   * - 7
+     - output buffer head (port register)
+     - output buffer head
+
+From the input handshake to the output handshake of the same pixels, with the output buffer empty and ``sdr_out_tready`` high, the latency is 7 cycles for luma and for chroma, against limits of 8 and 12. The chroma figure counts from the odd line's beat, which is the second line's sample. The histogram taps luma after cycle 1, and the decoder model taps the SDR values before the output buffer, so neither adds to the port latency.
+
+Line buffer
+===========
+
+A beat of an even line needs 31 bits: ``P`` (11), ``Cb`` (10) and ``Cr`` (10), packed as ``{Cr, Cb, P}``. Four beats fill a 128-bit word, beat ``4k + q`` in bits ``[31q + 30 : 31q]``, with bits 127 to 124 written as zero. A 7,680-pixel line is 3,840 beats or 960 words. Words are interleaved, so word ``k`` lives in SRAM ``k[1:0]`` at address ``k[9:2]`` (0 to 239), and each SRAM is busy about one cycle in sixteen.
+
+Even lines are written and odd lines are read. A read is issued ahead of need and its data lands in a holding register in the next cycle, because the SRAM output is not held while its chip enable is low. Only across an even-to-odd line boundary can a write and a read meet on one SRAM in one cycle. The read then goes first and the write waits one cycle in a one-word holding register. The write path from the input stage to the bank has its own register stage at the bank, since the write is a line early and has no latency limit. In scan shift, ``scan_en`` holds every SRAM chip enable low.
+
+Clocks, reset and modes
+=======================
+
+* One clock, ``clk``. Mode ``func`` runs it at 888 ps with ``scan_en`` low. Mode ``shift`` runs it at 10 ns with ``scan_en`` high.
+* ``rst_n`` is a synchronous active-low input from the chip's reset controller in the ``clk`` domain, with an input budget like any data input. It is registered once at the top and fanned out through one reset register in each unit, so it never crosses the die in one cycle. Only control state is reset. Pipeline data is qualified by valid bits that are reset.
+* The port handshake flops (``pix_in_tready``, ``sdr_out_tvalid``, ``meta_out_tvalid``) are reset straight from the top's reset register, one cycle ahead of their units, so no port accepts or offers a transfer in a cycle in which the logic behind it is in reset.
+* Clock gates are ``hdrp_clock_gate`` instances (an integrated clock gate whose test enable is ``scan_en``) on the histogram bins, the curve tables, the band accumulators, the engine's working registers and the configuration registers. Every gate whose registers have a reset value is also enabled by its unit's reset, so a reset always reaches them.
+* Full scan. Scan flops are swapped in and stitched into 16 chains by location after placement, with ``scan_in[15:0]`` and ``scan_out[15:0]`` declared in the RTL (outputs tied low there). Sixteen chains keep each chain under 800 flops up to 12,800 flops.
+
+Floorplan
+=========
+
+The outline is a rectangle of 1.3:1, sized from 52% utilization of the standard cells, taps and SRAMs at the first synthesis, with the scan flops' extra area (0.073 um2 a flop) counted. Before synthesis we estimated about 7,000 um2 of cells plus 5,618 um2 of SRAM (four of 16.72 x 84 um), which gives a core near 178 x 137 um. The first synthesis replaces that estimate, and the outline is then fixed at RTL freeze.
+
+* The keep-out for the chip's process monitor is a square at the south-west corner, one fifth of the die height on a side, with no rows, no cells and no M1 to M3 shapes.
+* The SRAMs stand upright (84 um tall, pins on the M4 side edge) in a row against the south edge, east of the keep-out, as two facing pairs. The left SRAM of each pair is mirrored, so that both pin edges face a shared channel where the pack and unpack registers sit. The row takes about 90 um of width.
+* The input stage and the histogram region are in the north-west, against the pixel pins, which crowd into the part of the west edge above the keep-out.
+* The curve file region is in the middle of the core above the SRAM row, between the lane interpolators, the input in the west and the output in the east.
+* The forward mapper's chroma path sits between the SRAM channels and the output buffer. The output buffer and the decoder model are in the east against the SDR pins.
+* The parameter engine and the metadata output are in the north against the metadata pins, above the curve file that they write.
+* The south-edge pins (clock, reset and scan) sit east of the SRAM row, where rows reach the edge, so each port flop can sit at its pin.
+* The curve file and the histogram each lie in a region of at most one fifth of the core area, beside their readers and adders.
+
+Power
+=====
+
+The grid is M1 and M2 rails with M5, M6 and M7 straps. The M7 straps are the block's supply pins, and nothing is drawn above M7. Straps cross the SRAMs on M5 to reach their M4 supply straps. The static drop limit is 3% of the supply on each rail, with each SRAM taken as 4 mW. Sign-off adds 4 mW to each SRAM on top of its Liberty power, which is slightly pessimistic against the requirement, and we keep it that way. The drop analysis feeds the grid only where the chip's M8 straps cross the block's M7 straps, at the pitch given in the integration notes.
+
+Risks
+=====
+
+* The curve file's read muxes fan out to eight readers across both lanes. The index is registered next to each table bank, the banks are split odd and even, and the file sits in the middle of its readers.
+* The histogram loop closes through an incrementer in one cycle. It is kept inside each bin, and the 64-way read mux is outside it.
+* The pixel pins crowd into the upper part of the west edge, far from the SRAMs. The line-buffer write gets its own register stage at the bank.
+* The parameter engine's cycle count is a requirement. Its schedule is above, and the bench measures it.
