@@ -218,13 +218,13 @@ One packet follows each load: packet 0 after the reset load, and packet N+1 afte
    * - 88
      - ``{6'b0, K[9:0], 6'b0, m[9:0]}``, the knee target and the knee
    * - 89
-     - ``{8'b0, SAT[7:0], 6'b0, mean_r[9:0]}``
+     - ``{7'b0, cut, SAT[7:0], 6'b0, mean_r[9:0]}``, where ``cut`` is high when the load took the new parameters without smoothing (always in packets 0 and 1)
    * - 90
      - ``{trim[7], ..., trim[0]}``, 4 bits each, trim[0] in bits 3:0
    * - 91
      - ``{trim[15], ..., trim[8]}``, with ``tlast``
 
-Words 0 to 86 are the header and statistics, and words 87 to 91 the parameters. In packet 0, words 1 to 86 and ``mean_r`` are zero and ``FLAGS`` is 0x03. ``K`` and ``SAT`` are the values that the load used.
+Words 0 to 86 are the header and statistics, and words 87 to 91 the parameters. In packet 0, words 1 to 86 and ``mean_r`` are zero and ``FLAGS`` is 0x01. ``K`` and ``SAT`` are the values that the load used.
 
 .. list-table::
    :header-rows: 1
@@ -236,8 +236,8 @@ Words 0 to 86 are the header and statistics, and words 87 to 91 the parameters. 
      - ``STATS_EMPTY``
      - packet 0 only
    * - 1
-     - ``SCENE_CUT``
-     - the load took the new parameters without smoothing (always in packets 0 and 1)
+     - reserved
+     - never (zero)
    * - 2
      - ``SHORT_LINE``
      - a line closed on ``tlast`` before its width and was padded
@@ -329,8 +329,8 @@ Shared resources
      - Both errors are added in that cycle.
    * - SRAM read and write on one SRAM in one cycle, at an even-to-odd line boundary
      - The read goes first and the write follows in the next cycle from a holding register. Neither is lost.
-   * - engine scan and metadata on the histogram read mux
-     - The engine scans first. The metadata unit sends words 0 to 6 meanwhile and reads the bins after the scan.
+   * - engine and metadata on the histogram and band read muxes
+     - The engine reads first, from its scan to its trims. The metadata unit sends words 0 to 6 meanwhile, and reads the bins and bands once the engine has finished with them.
    * - configuration write during a load
      - Cannot happen: the input is held off during a load.
    * - metadata stall during a load
