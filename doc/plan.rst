@@ -184,7 +184,7 @@ The engine keeps ``lo_s``, ``hi_s`` and ``mean_s`` (the smoothed parameters, 10 
 Steps of a frame load
 ---------------------
 
-1. **Drain.** Wait 24 cycles, so that the last pixel has reached every accumulator.
+1. **Drain.** Wait 24 cycles, so that the last pixel has reached every accumulator. The metadata unit starts the packet at the end of this step, and the engine holds the histogram and band read muxes from here to the end of step 5.
 2. **Scan.** Read the bins in order 0 to 63 and form the running sum ``cum_b = BIN[0] + ... + BIN[b]``. With ``lo_count = (COUNT * LO_THRESHOLD) >> 10`` and ``hi_count = COUNT - ((COUNT * HI_THRESHOLD) >> 10)``:
 
    * ``lo_pct = 16 * (least b with cum_b > lo_count)``,
