@@ -1,0 +1,20 @@
+# HDRP block: cases, checks and the physical flow
+PYTHON ?= python3
+export TMPDIR ?= /tmp
+
+.PHONY: all cases model-check test ci signoff
+
+all: place
+
+# REFERENCE MODEL AND CASES
+cases:
+	$(PYTHON) model/make_cases.py
+
+model-check:
+	$(PYTHON) -m model.selftest
+
+# CHECKS RUN ON EVERY LANDING
+test ci:
+	bash scripts/ci.sh
+
+include flow/flow.mk

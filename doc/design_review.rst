@@ -1,0 +1,90 @@
+=============
+Design review
+=============
+
+Before any design work, the plan was given with the requirements alone to reviewers who had no part in it. They worked concrete cases through it and reported only faults they could show. Each row below is one finding, with the fix that went into the plan and the test or run that covers it. Bench runs are named as in ``design.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - Framing did not recover. After a reset at line 500 of a 1080-line picture, every later frame closed at source line 499, so hold-offs fell in active video and statistics mixed two pictures. A short line or a lost start of frame shifted framing the same way.
+     - serious
+     - Beats are dropped until ``tuser[0]`` after reset and after each frame. A line closes on ``tlast`` or at its width, a frame at its line count or at an early ``tuser[0]``, each with a pad or truncate rule and a header flag.
+     - bench runs ``reset_frame`` and ``malformed``
+   * - 2
+     - A synchronous reset did not reach registers behind a closed clock gate. From random or all-ones starts, the geometry and engine settings kept old values, and the frame-end compare went unknown in four-state simulation.
+     - serious
+     - Every gate whose registers have a reset value is also enabled by its unit's reset.
+     - gate-level simulation from random and all-ones starts; four-state reset simulation
+   * - 3
+     - The first load after reset deadlocked or lost packet 0, because the load ended by sending its packet while ``meta_out_tvalid`` waited for the load to end.
+     - serious
+     - The reset load sends packet 0 with its statistics marked empty. Only ``pix_in_tready`` and ``sdr_out_tvalid`` wait for the load.
+     - every bench run checks packet 0 and one packet per frame
+   * - 4
+     - Accumulators and smoothing history had no defined value after reset. From an all-ones start, bins wrapped, the maximum stuck at 1023 and frame 1's curves differed from the model. After a reset in mid-frame, partial counts added to the next frame's.
+     - serious
+     - The reset load clears every accumulator and sets the history to its reset values. The first frame after reset counts as a scene cut.
+     - gate-level simulation from all ones; bench runs ``reset_frame`` and ``reset_load``
+   * - 5
+     - The engine missed 4,000 cycles at N = 65. Three tables need a division per entry, which is about 195 radix-2 divisions plus 260 writes, or roughly 4,900 cycles.
+     - serious
+     - The engine has a radix-4 divider and its schedule is fixed in the plan for N = 17, 33 and 65 (759, 1,319 and 2,439 cycles). The load ends with the last table write.
+     - plan, engine schedule; bench figure ``param_load_cycles``
+   * - 6
+     - The decoder model did not invert chroma as a decoder does. It took the inverse factor from one line's luma, so a luma edge inside a line pair booked error in the wrong band.
+     - serious
+     - The decoder model is per pixel. Both pixels of an odd line get the 4:2:0 sample, each rebuilds it at its own SDR luma, and chroma error is taken on odd lines only.
+     - model, and the bench's vertical-edge frame in run ``scene``
+   * - 7
+     - The line buffer lost a word at the even-to-odd boundary. With every word of a 2,048-pixel line in one SRAM, the even line's last write and the odd line's second read met in one cycle on its single port.
+     - serious
+     - Words are interleaved over the four SRAMs (SRAM ``k[1:0]``, address ``k[9:2]``). The read goes first and the write waits a cycle in a holding register.
+     - bench run ``widths`` (word counts modulo 4 of 0 to 3, back to back) and ``fullline``
+   * - 8
+     - The input took a beat in the cycle in which its own reset acted, because the reset passed two registers before reaching the handshake.
+     - minor
+     - The handshake flops are reset from the top's reset register.
+     - bench runs ``reset_frame`` and ``reset_load`` (beats offered in the first cycle of reset and after it)
+   * - 9
+     - Configuration beats took output credits that never came back, and the input locked after a few packets.
+     - minor
+     - Only video beats take credits.
+     - bench run ``config`` (many configuration packets between frames)
+   * - 10
+     - A stalled metadata sink pushed the load past 4,000 cycles.
+     - minor
+     - The load ends at the last table write, whatever the metadata port does.
+     - bench run ``backpressure``
+   * - 11
+     - Pixels per cycle could not reach 2.0 over a run that holds loads.
+     - minor
+     - The figure counts each frame from its first beat to its last, with a source that never idles inside a frame.
+     - bench run ``workload``
+   * - 12
+     - The SRAM output is unknown whenever its enable is low, so a word read early was gone when it was used.
+     - minor
+     - Reads land in a holding register in the next cycle.
+     - bench, and gate-level simulation with the kit's model
+   * - 13
+     - The outline used 5,500 um2 for the SRAMs, which take 5,618, and left out the scan flops' extra area.
+     - minor
+     - Both are in the outline derivation.
+     - floorplan check at the first synthesis
+   * - 14
+     - South pins placed along the SRAM row would have no rows near them.
+     - minor
+     - The south pins sit east of the SRAM row.
+     - floorplan check (pin sides)
+   * - 15
+     - Sign-off adds the SRAM power figure to the SRAM's own Liberty power, so each SRAM counts at 4 mW plus about 3 mW.
+     - minor
+     - Kept, since it is no easier than the requirement. The IR-drop notes give both parts.
+     - sign-off power and IR-drop checks

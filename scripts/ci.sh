@@ -1,0 +1,42 @@
+#!/usr/bin/env bash
+# Checks run on every landing; prints one summary line for the CI reader.
+set -u
+cd "$(dirname "$0")/.."
+export TMPDIR=/tmp
+
+passed=0
+failed=0
+names=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    names+=("$name")
+    echo "=== $name FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+# TOOLS
+for tool in yosys openroad verilator signoff python3 make; do
+  command -v "$tool" >/dev/null || { echo "missing tool: $tool"; exit 1; }
+done
+
+# MODEL AND SIGN-OFF FUNCTION GROUP
+step model make model-check
+step signoff-function signoff run signoff/hdrp.toml --only lock,design,bench,mutants --out build/signoff/ci-function
+
+# FLOW THROUGH GLOBAL PLACEMENT
+step flow make ci-flow
+step early signoff run signoff/hdrp.toml --early build/hdrp/3_1_global_place.odb --out build/signoff/ci-early
+step floorplan make check-floorplan
+
+echo "failed steps: ${names[*]:-none}"
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
