@@ -159,29 +159,34 @@ module hdrp_param_engine #(
   assign last_phase = state == INVERSE_LUMA ? 3'd6 : 3'd7;
 
   // SEGMENTS
+  // A single return at the end keeps every branch visible to line coverage.
   function automatic segment_t forward_segment(input logic [10:0] x, input logic [9:0] low,
                                                input logic [9:0] high, input logic [9:0] middle);
+    segment_t segment;
     if (x <= 11'(low)) begin
-      return BELOW;
+      segment = BELOW;
     end else if (x >= 11'(high)) begin
-      return ABOVE;
+      segment = ABOVE;
     end else if (x <= 11'(middle)) begin
-      return LOWER;
+      segment = LOWER;
     end else begin
-      return UPPER;
+      segment = UPPER;
     end
+    return segment;
   endfunction
 
   function automatic segment_t inverse_segment(input logic [10:0] y, input logic [9:0] target);
+    segment_t segment;
     if (y <= 11'd64) begin
-      return BELOW;
+      segment = BELOW;
     end else if (y >= 11'd940) begin
-      return ABOVE;
+      segment = ABOVE;
     end else if (y <= 11'(target)) begin
-      return LOWER;
+      segment = LOWER;
     end else begin
-      return UPPER;
+      segment = UPPER;
     end
+    return segment;
   endfunction
 
   segment_t segment_prepare;
@@ -212,12 +217,14 @@ module hdrp_param_engine #(
   // never exceeds (940 - K) << 18, so both segments already end at 4K and 3760.
   function automatic logic [11:0] forward_value(input segment_t segment, input logic [11:0] rise,
                                                 input logic [9:0] target);
+    logic [11:0] value;
     case (segment)
-      BELOW: return 12'd256;
-      ABOVE: return 12'd3760;
-      LOWER: return 12'd256 + rise;
-      default: return {target, 2'd0} + rise;
+      BELOW: value = 12'd256;
+      ABOVE: value = 12'd3760;
+      LOWER: value = 12'd256 + rise;
+      default: value = {target, 2'd0} + rise;
     endcase
+    return value;
   endfunction
 
   logic [11:0] luma_rise;
@@ -714,12 +721,6 @@ module hdrp_param_engine #(
         START: begin
           state <= KNEE;
         end
-        IDLE: begin
-          step <= '0;
-          if (frame_done) begin
-            state <= DRAIN;
-          end
-        end
         DRAIN: begin
           if (step == 8'd23) begin
             state <= SCAN;
@@ -785,8 +786,11 @@ module hdrp_param_engine #(
             state <= IDLE;
           end
         end
-        default: begin
-          state <= IDLE;
+        default: begin             // IDLE
+          step <= '0;
+          if (frame_done) begin
+            state <= DRAIN;
+          end
         end
       endcase
     end
