@@ -1,0 +1,223 @@
+// Forward mapper: luma curve in both lanes, chroma scale and vertical chroma average.
+module hdrp_fwd_map #(
+  parameter int N = 33,
+  localparam int F = 10 - $clog2(N - 1)
+) (
+  input  logic              clk,
+  input  logic              reset_in,
+
+  // INPUT STAGE
+  input  logic              beat_valid,
+  input  logic [9:0]        beat_y0,
+  input  logic [9:0]        beat_y1,
+  input  logic [9:0]        beat_cb,
+  input  logic [9:0]        beat_cr,
+  input  logic              beat_sof,
+  input  logic              beat_eol,
+  input  logic              beat_odd,
+
+  // LINE BUFFER
+  input  logic [10:0]       prev_pair_sum,
+  input  logic [9:0]        prev_cb,
+  input  logic [9:0]        prev_cr,
+
+  // CURVE FILE
+  // Readers: 0 and 1 luma lanes, 2 scale at the previous line, 3 scale at the current line.
+  output logic [3:0][9:0]   curve_code,
+  input  logic [3:0][11:0]  curve_lo,
+  input  logic [3:0][11:0]  curve_hi,
+  input  logic [3:0][F-1:0] curve_fraction,
+
+  // SDR BEAT
+  output logic              map_valid,
+  output logic [39:0]       map_data,
+  output logic [1:0]        map_user,
+  output logic              map_last,
+
+  // HDR SAMPLES OF THE SAME BEAT
+  output logic [9:0]        hdr_y0,
+  output logic [9:0]        hdr_y1,
+  output logic [9:0]        hdr_cb,
+  output logic [9:0]        hdr_cr
+);
+
+  // RESET
+  logic reset;
+
+  always_ff @(posedge clk) begin
+    reset <= reset_in;
+  end
+
+  // BEAT CONTROL, CYCLES 2 TO 6
+  logic [6:2] valid;
+  logic [6:2] sof;
+  logic [6:2] eol;
+  logic [6:2] odd;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      valid <= '0;
+    end else begin
+      valid <= {valid[5:2], beat_valid};
+    end
+    sof <= {sof[5:2], beat_sof};
+    eol <= {eol[5:2], beat_eol};
+    odd <= {odd[5:2], beat_odd};
+  end
+
+  // CO-SITED LUMA, CYCLE 1
+  // Both scale reads use the rounded half of the pair sum, (P + 1) >> 1.
+  logic [10:0] pair_sum;
+  logic [9:0]  cosited;
+  logic [9:0]  prev_cosited;
+
+  assign pair_sum = 11'(beat_y0) + 11'(beat_y1);
+  assign cosited = 10'((pair_sum + 11'd1) >> 1);
+  assign prev_cosited = 10'((prev_pair_sum + 11'd1) >> 1);
+
+  assign curve_code[0] = beat_y0;
+  assign curve_code[1] = beat_y1;
+  assign curve_code[2] = prev_cosited;
+  assign curve_code[3] = cosited;
+
+  // SAMPLE DELAY, CYCLES 2 TO 4
+  logic [4:2][9:0] cb_even;
+  logic [4:2][9:0] cr_even;
+  logic [6:2][9:0] cb_odd;
+  logic [6:2][9:0] cr_odd;
+  logic [6:2][9:0] y0;
+  logic [6:2][9:0] y1;
+
+  always_ff @(posedge clk) begin
+    cb_even <= {cb_even[3:2], prev_cb};
+    cr_even <= {cr_even[3:2], prev_cr};
+    cb_odd <= {cb_odd[5:2], beat_cb};
+    cr_odd <= {cr_odd[5:2], beat_cr};
+    y0 <= {y0[5:2], beat_y0};
+    y1 <= {y1[5:2], beat_y1};
+  end
+
+  // CURVE READS, CYCLES 3 AND 4
+  logic [11:0] luma_round0;
+  logic [11:0] luma_round1;
+  logic [11:0] scale_prev;
+  logic [11:0] scale_cur;
+
+  hdrp_interp #(
+    .N     (N),
+    .SHIFT (F + 2)
+  ) u_luma_interp0 (
+    .clk      (clk),
+    .lo       (curve_lo[0]),
+    .hi       (curve_hi[0]),
+    .fraction (curve_fraction[0]),
+    .result   (luma_round0)
+  );
+
+  hdrp_interp #(
+    .N     (N),
+    .SHIFT (F + 2)
+  ) u_luma_interp1 (
+    .clk      (clk),
+    .lo       (curve_lo[1]),
+    .hi       (curve_hi[1]),
+    .fraction (curve_fraction[1]),
+    .result   (luma_round1)
+  );
+
+  hdrp_interp #(
+    .N     (N),
+    .SHIFT (F)
+  ) u_scale_interp_prev (
+    .clk      (clk),
+    .lo       (curve_lo[2]),
+    .hi       (curve_hi[2]),
+    .fraction (curve_fraction[2]),
+    .result   (scale_prev)
+  );
+
+  hdrp_interp #(
+    .N     (N),
+    .SHIFT (F)
+  ) u_scale_interp_cur (
+    .clk      (clk),
+    .lo       (curve_lo[3]),
+    .hi       (curve_hi[3]),
+    .fraction (curve_fraction[3]),
+    .result   (scale_cur)
+  );
+
+  // LUMA CLAMP AND CHROMA PRODUCTS, CYCLE 5
+  logic [9:0]         luma0;
+  logic [9:0]         luma1;
+  logic signed [21:0] cb_even_product;
+  logic signed [21:0] cr_even_product;
+  logic signed [21:0] cb_odd_product;
+  logic signed [21:0] cr_odd_product;
+
+  function automatic logic [9:0] clamp_luma(input logic [11:0] value);
+    if (value < 12'd64) begin
+      return 10'd64;
+    end else if (value > 12'd940) begin
+      return 10'd940;
+    end
+    return value[9:0];
+  endfunction
+
+  // (C - 512) times a 1.11 scale. Offset binary turns into two's complement by inverting the top bit.
+  function automatic logic signed [21:0] scale_chroma(input logic [9:0] sample, input logic [11:0] scale);
+    logic signed [9:0]  centered;
+    logic signed [12:0] factor;
+    centered = {~sample[9], sample[8:0]};
+    factor = {1'b0, scale};
+    return centered * factor;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    luma0 <= clamp_luma(luma_round0);
+    luma1 <= clamp_luma(luma_round1);
+    cb_even_product <= scale_chroma(cb_even[4], scale_prev);
+    cr_even_product <= scale_chroma(cr_even[4], scale_prev);
+    cb_odd_product <= scale_chroma(cb_odd[4], scale_cur);
+    cr_odd_product <= scale_chroma(cr_odd[4], scale_cur);
+  end
+
+  // VERTICAL AVERAGE, CYCLE 6
+  // 512 + rnd(sum, 12) is taken as one sum with 512 * 2^12 + 2^11 added, then clamped.
+  function automatic logic [9:0] average_chroma(input logic signed [21:0] even_product,
+                                                input logic signed [21:0] odd_product);
+    logic signed [23:0] total;
+    logic signed [11:0] level;
+    total = 24'(even_product) + 24'(odd_product) + 24'sd2099200;
+    level = 12'(total >>> 12);
+    if (level < 12'sd64) begin
+      return 10'd64;
+    end else if (level > 12'sd960) begin
+      return 10'd960;
+    end
+    return level[9:0];
+  endfunction
+
+  logic [9:0] luma0_out;
+  logic [9:0] luma1_out;
+  logic [9:0] cb_out;
+  logic [9:0] cr_out;
+
+  always_ff @(posedge clk) begin
+    luma0_out <= luma0;
+    luma1_out <= luma1;
+    cb_out <= odd[5] ? average_chroma(cb_even_product, cb_odd_product) : 10'd0;
+    cr_out <= odd[5] ? average_chroma(cr_even_product, cr_odd_product) : 10'd0;
+  end
+
+  // OUTPUTS
+  assign map_valid = valid[6];
+  assign map_data = {cr_out, luma1_out, cb_out, luma0_out};
+  assign map_user = {odd[6], sof[6]};
+  assign map_last = eol[6];
+  assign hdr_y0 = y0[6];
+  assign hdr_y1 = y1[6];
+  assign hdr_cb = cb_odd[6];
+  assign hdr_cr = cr_odd[6];
+
+endmodule
