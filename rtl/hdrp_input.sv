@@ -1,0 +1,351 @@
+// Input stage: port registers, configuration registers, framing, padding and input hold-off.
+module hdrp_input (
+  input  logic         clk,
+  input  logic         reset_in,
+  input  logic         scan_en,
+
+  // PIXEL INPUT PORT
+  input  logic [39:0]  pix_in_tdata,
+  input  logic [1:0]   pix_in_tuser,
+  input  logic         pix_in_tlast,
+  input  logic         pix_in_tvalid,
+  output logic         pix_in_tready,
+
+  // CREDITS AND CLEAR
+  input  logic         credit_return,
+  input  logic         clear_stats,
+
+  // STAGE-1 BEAT
+  output logic         beat_valid,
+  output logic [9:0]   beat_y0,
+  output logic [9:0]   beat_y1,
+  output logic [9:0]   beat_cb,
+  output logic [9:0]   beat_cr,
+  output logic         beat_sof,
+  output logic         beat_eol,
+  output logic         beat_odd,
+  output logic [11:0]  beat_index,
+  output logic         frame_done,
+
+  // CONFIGURATION
+  output logic [9:0]   cfg_lo_threshold,
+  output logic [9:0]   cfg_hi_threshold,
+  output logic [8:0]   cfg_smoothing,
+  output logic [9:0]   cfg_scene_threshold,
+  output logic [9:0]   cfg_knee_target,
+  output logic [7:0]   cfg_saturation,
+  output logic [255:0] cfg_band_limit,
+
+  // FRAME REPORT
+  output logic [12:0]  frame_width,
+  output logic [12:0]  frame_height,
+  output logic [5:0]   input_flags,
+  output logic [31:0]  dropped_count
+);
+
+  localparam logic [39:0] PAD_BEAT = {10'd512, 10'd64, 10'd512, 10'd64};
+
+  // RESET
+  logic reset;
+
+  always_ff @(posedge clk) begin
+    reset <= reset_in;
+  end
+
+  // STATE
+  logic        open;            // input released by the engine
+  logic        in_frame;
+  logic        drop_line;       // dropping the rest of a long line
+  logic        pad;
+  logic        pad_extra;       // one whole line of padding follows the current one
+  logic        close_pending;   // frame closes when the padding ends
+  logic        held;            // early start-of-frame beat waiting in the hold register
+  logic        config_pending;  // configuration beat in the port register
+  logic [12:0] line;
+  logic [11:0] position;
+  logic [4:0]  credits;
+  logic [39:0] port_data;
+  logic [39:0] held_data;
+  logic        held_last;
+
+  // BEAT DECODE
+  logic accept;
+  logic video;
+  logic line_end;
+  logic frame_end;
+  logic open_frame;
+  logic early_sof;
+  logic drop;
+  logic take;
+  logic pad_beat;
+  logic release_beat;
+  logic enter;
+
+  assign accept = pix_in_tvalid & pix_in_tready;
+  assign video = accept & ~pix_in_tuser[1];
+  assign line_end = position == frame_width[12:1] - 12'd1;
+  assign frame_end = line == frame_height - 13'd1;
+  assign open_frame = video & pix_in_tuser[0] & ~in_frame;
+  assign early_sof = video & pix_in_tuser[0] & in_frame;
+  assign drop = video & ~pix_in_tuser[0] & (~in_frame | drop_line);
+  assign take = video & ~pix_in_tuser[0] & in_frame & ~drop_line;
+  assign pad_beat = pad & (credits != 5'd0);
+  assign release_beat = held & ~in_frame & (open | clear_stats) & (credits != 5'd0);
+  assign enter = take | open_frame | pad_beat | release_beat;
+
+  // NEXT STATE
+  logic        open_next;
+  logic        in_frame_next;
+  logic        drop_line_next;
+  logic        pad_next;
+  logic        pad_extra_next;
+  logic        close_pending_next;
+  logic        held_next;
+  logic [12:0] line_next;
+  logic [11:0] position_next;
+  logic        close;
+  logic        short_line;
+  logic        long_line;
+
+  always_comb begin
+    open_next = open | clear_stats;
+    in_frame_next = in_frame;
+    drop_line_next = drop_line;
+    pad_next = pad;
+    pad_extra_next = pad_extra;
+    close_pending_next = close_pending;
+    held_next = held;
+    line_next = line;
+    position_next = position;
+    close = 1'b0;
+    short_line = 1'b0;
+    long_line = 1'b0;
+
+    // A start of frame opens it at line 0, from the port or from the hold register. Position 0 is never
+    // the end of a line, because a line has at least 32 beats.
+    if (open_frame || release_beat) begin
+      in_frame_next = 1'b1;
+      held_next = 1'b0;
+      line_next = '0;
+      position_next = 12'd1;
+      if (open_frame ? pix_in_tlast : held_last) begin
+        short_line = 1'b1;
+        pad_next = 1'b1;
+      end
+    end
+
+    if (take || pad_beat) begin
+      if (line_end) begin
+        position_next = '0;
+        line_next = line + 13'd1;
+        if (take && !pix_in_tlast) begin
+          long_line = 1'b1;
+          drop_line_next = 1'b1;
+        end
+        if (pad_beat && pad_extra) begin
+          pad_extra_next = 1'b0;
+        end else begin
+          pad_next = 1'b0;
+          close = frame_end | close_pending;
+        end
+      end else begin
+        position_next = position + 12'd1;
+        if (take && pix_in_tlast) begin
+          short_line = 1'b1;
+          pad_next = 1'b1;
+        end
+      end
+    end
+
+    if (drop && in_frame && pix_in_tlast) begin
+      drop_line_next = 1'b0;
+    end
+
+    // An early start of frame pads a partly received line, then one more line if the count is odd.
+    if (early_sof) begin
+      held_next = 1'b1;
+      drop_line_next = 1'b0;
+      pad_next = position != '0 || line[0];
+      pad_extra_next = position != '0 && !line[0];
+      close_pending_next = 1'b1;
+      close = position == '0 && !line[0];
+    end
+
+    if (close) begin
+      open_next = 1'b0;
+      in_frame_next = 1'b0;
+      drop_line_next = 1'b0;
+      pad_next = 1'b0;
+      close_pending_next = 1'b0;
+    end
+  end
+
+  // HANDSHAKE
+  // tready is registered, so it looks one edge ahead: it falls with a beat that closes the frame,
+  // starts padding or is a configuration write, and it needs a credit left after this edge.
+  logic used;
+  logic credit_left;
+  logic ready_next;
+
+  assign used = accept | pad_beat | release_beat;
+  assign credit_left = used ? credits > 5'd1 || (credits == 5'd1 && credit_return)
+                            : credits != 5'd0 || credit_return;
+  assign ready_next = ~reset & open_next & ~pad_next & ~held_next & ~(accept & pix_in_tuser[1]) & credit_left;
+
+  always_ff @(posedge clk) begin
+    if (reset_in) begin
+      pix_in_tready <= 1'b0;
+    end else begin
+      pix_in_tready <= ready_next;
+    end
+  end
+
+  // CONTROL REGISTERS
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      open <= 1'b0;
+      in_frame <= 1'b0;
+      drop_line <= 1'b0;
+      pad <= 1'b0;
+      pad_extra <= 1'b0;
+      close_pending <= 1'b0;
+      held <= 1'b0;
+      config_pending <= 1'b0;
+      line <= '0;
+      position <= '0;
+      credits <= 5'd16;
+      beat_valid <= 1'b0;
+      frame_done <= 1'b0;
+      frame_width <= '0;
+      frame_height <= '0;
+    end else begin
+      open <= open_next;
+      in_frame <= in_frame_next;
+      drop_line <= drop_line_next;
+      pad <= pad_next;
+      pad_extra <= pad_extra_next;
+      close_pending <= close_pending_next;
+      held <= held_next;
+      config_pending <= accept & pix_in_tuser[1];
+      line <= line_next;
+      position <= position_next;
+      credits <= credits - 5'(enter) + 5'(credit_return);
+      beat_valid <= enter;
+      frame_done <= close;
+      if (open_frame || release_beat) begin
+        frame_width <= config_width;
+        frame_height <= config_height;
+      end
+    end
+  end
+
+  // PORT AND HOLD REGISTERS
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      port_data <= pix_in_tdata;
+    end else if (pad_beat) begin
+      port_data <= PAD_BEAT;
+    end else if (release_beat) begin
+      port_data <= held_data;
+    end
+    if (early_sof) begin
+      held_data <= pix_in_tdata;
+      held_last <= pix_in_tlast;
+    end
+    if (enter) begin
+      beat_sof <= open_frame | release_beat;
+      beat_eol <= ~(open_frame | release_beat) & line_end;
+      beat_odd <= ~(open_frame | release_beat) & line[0];
+      beat_index <= open_frame || release_beat ? '0 : position;
+    end
+  end
+
+  assign beat_y0 = port_data[9:0];
+  assign beat_cb = port_data[19:10];
+  assign beat_y1 = port_data[29:20];
+  assign beat_cr = port_data[39:30];
+
+  // FLAGS AND DROPPED COUNT
+  logic config_error;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      input_flags <= '0;
+      dropped_count <= '0;
+    end else if (clear_stats) begin
+      // A held start-of-frame beat released at this edge can report a short line in the new frame.
+      input_flags <= {5'd0, short_line};
+      dropped_count <= '0;
+    end else begin
+      input_flags <= input_flags | {accept & pix_in_tuser[1] & in_frame, config_error, drop, early_sof,
+                                    long_line, short_line};
+      if (drop && dropped_count != '1) begin
+        dropped_count <= dropped_count + 32'd1;
+      end
+    end
+  end
+
+  // CONFIGURATION DECODE
+  // A write is legal only when the whole 32-bit value is.
+  logic [7:0]  config_address;
+  logic [31:0] config_value;
+  logic        config_legal;
+
+  assign config_address = port_data[39:32];
+  assign config_value = port_data[31:0];
+
+  always_comb begin
+    case (config_address) inside
+      8'h00: config_legal = config_value inside {[64:7680]} && config_value[2:0] == 3'd0;
+      8'h01: config_legal = config_value inside {[2:4320]} && !config_value[0];
+      8'h02, 8'h03, 8'h05: config_legal = config_value < 32'd1024;
+      8'h04: config_legal = config_value <= 32'd256;
+      8'h06: config_legal = config_value inside {[65:939]};
+      8'h07: config_legal = config_value < 32'd256;
+      [8'h10:8'h1F]: config_legal = config_value < 32'd65536;
+      default: config_legal = 1'b0;
+    endcase
+  end
+
+  assign config_error = config_pending & ~config_legal;
+
+  // CONFIGURATION REGISTERS
+  logic        config_clock;
+  logic [12:0] config_width;
+  logic [12:0] config_height;
+
+  hdrp_clock_gate u_config_gate (
+    .clk       (clk),
+    .enable    ((config_pending & config_legal) | reset),
+    .scan_en   (scan_en),
+    .gated_clk (config_clock)
+  );
+
+  always_ff @(posedge config_clock) begin
+    if (reset) begin
+      config_width <= 13'd1920;
+      config_height <= 13'd1080;
+      cfg_lo_threshold <= 10'd10;
+      cfg_hi_threshold <= 10'd10;
+      cfg_smoothing <= 9'd64;
+      cfg_scene_threshold <= 10'd64;
+      cfg_knee_target <= 10'd500;
+      cfg_saturation <= 8'd128;
+      cfg_band_limit <= '1;
+    end else begin
+      case (config_address) inside
+        8'h00: config_width <= config_value[12:0];
+        8'h01: config_height <= config_value[12:0];
+        8'h02: cfg_lo_threshold <= config_value[9:0];
+        8'h03: cfg_hi_threshold <= config_value[9:0];
+        8'h04: cfg_smoothing <= config_value[8:0];
+        8'h05: cfg_scene_threshold <= config_value[9:0];
+        8'h06: cfg_knee_target <= config_value[9:0];
+        8'h07: cfg_saturation <= config_value[7:0];
+        [8'h10:8'h1F]: cfg_band_limit[16 * config_address[3:0] +: 16] <= config_value[15:0];
+        default: ;
+      endcase
+    end
+  end
+
+endmodule
