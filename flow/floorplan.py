@@ -1,0 +1,320 @@
+import math
+import os
+import re
+
+import odb
+from openroad import Design, Tech
+
+env = os.environ
+design_name = env["DESIGN"]
+
+# TARGETS AND MARGINS
+CORE_UTILIZATION = 0.52
+DIE_ASPECT = 1.3
+DIE_MARGIN_UM = 2.16                # room for the pins, 8 rows and 40 sites
+SCAN_FLOP_EXTRA_UM2 = 0.073         # SDFHx* over DFFHQNx*
+SRAM_MASTER = "fakeram_256x128"
+TAP_CELL = "TAPCELL_ASAP7_75t_L"
+TAP_DISTANCE_UM = 25
+MACRO_HALO_UM = 1.08
+MACRO_X_GRID_UM = 0.432             # common multiple of the site width and the M5 track pitch
+SRAM_CHANNEL_UM = 14.04
+ROW_MIN_WIDTH_UM = 2.16
+REGION_DENSITY = 0.5
+REGION_GAP_UM = 2.16
+STATS_REGION_INSET_UM = 8.64        # leaves the pixel port registers a strip beside their pins
+
+# READ THE NETLIST
+tech = Tech()
+for lef in [env["TECH_LEF"], *env["CELL_LEFS"].split(), env["SRAM_LEF"]]:
+    tech.readLef(lef)
+design = Design(tech)
+design.readVerilog(env["SYNTH_NETLIST"])
+design.link(design_name)
+block = design.getBlock()
+db = design.getDb()
+dbu = block.getDbUnitsPerMicron()
+
+
+def tcl(command):
+    return design.evalTclString(command)
+
+
+def um(value):
+    return value / dbu
+
+
+def to_dbu(value):
+    return int(round(value * dbu))
+
+
+def snap(value, grid, up=False):
+    steps = value / grid
+    return (math.ceil(steps - 1e-9) if up else math.floor(steps + 1e-9)) * grid
+
+
+site = db.findMaster(TAP_CELL).getSite()
+site_width = um(site.getWidth())
+row_height = um(site.getHeight())
+
+# AREA AT SYNTHESIS
+# Scan flops are 0.27 x 0.27 um larger than their DFFHQN originals, so each flop counts 0.073 um2 more.
+sram_name = SRAM_MASTER
+srams = sorted((inst for inst in block.getInsts() if inst.getMaster().getName() == sram_name),
+               key=lambda inst: inst.getName())
+cells = [inst for inst in block.getInsts() if inst.getMaster().isCore()]
+flops = [inst for inst in cells if inst.getMaster().getName().startswith("DFFHQN")]
+cell_area = sum(um(inst.getMaster().getWidth()) * um(inst.getMaster().getHeight()) for inst in cells)
+sram_width = um(db.findMaster(sram_name).getWidth())
+sram_height = um(db.findMaster(sram_name).getHeight())
+sram_area = len(srams) * sram_width * sram_height
+scan_area = len(flops) * SCAN_FLOP_EXTRA_UM2
+
+tap_master = db.findMaster(TAP_CELL)
+tap_area = um(tap_master.getWidth()) * um(tap_master.getHeight())
+tap_distance = TAP_DISTANCE_UM
+
+# OUTLINE
+# The die is a 1.3:1 rectangle and the core sits inside it by a margin for the pins. Taps depend on the
+# outline, so the estimate is repeated until the core stops moving.
+utilization = CORE_UTILIZATION
+aspect = DIE_ASPECT
+margin = DIE_MARGIN_UM
+taps = 0
+for _ in range(5):
+    core_area = (cell_area + tap_area * taps + sram_area + scan_area) / utilization
+    # (aspect * h - 2 * margin) * (h - 2 * margin) = core_area, solved for the die height h
+    b = 2 * margin * (1 + aspect)
+    die_height = (b + math.sqrt(b * b - 4 * aspect * (4 * margin * margin - core_area))) / (2 * aspect)
+    die_width = aspect * die_height
+    rows = (die_height - 2 * margin) / row_height
+    taps = rows * (2 + (die_width - 2 * margin) / tap_distance)
+
+# Core edges fall on whole rows and sites, and its height on an even number of rows.
+core_width = snap(die_width - 2 * margin, site_width)
+core_height = snap(die_height - 2 * margin, 2 * row_height)
+die_width = core_width + 2 * margin
+die_height = core_height + 2 * margin
+core_x0, core_y0 = margin, margin
+core_x1, core_y1 = margin + core_width, margin + core_height
+
+print(f"area at synthesis: cells {cell_area:.1f} um2 ({len(cells)} cells, {len(flops)} flops), "
+      f"SRAMs {sram_area:.1f} um2 ({len(srams)} x {sram_width} x {sram_height}), "
+      f"scan flops +{scan_area:.1f} um2, taps about {tap_area * taps:.1f} um2 ({taps:.0f})")
+print(f"core {core_width:.3f} x {core_height:.3f} um = {core_width * core_height:.1f} um2 "
+      f"for {utilization:.0%} utilization; die {die_width:.3f} x {die_height:.3f} um, "
+      f"ratio {die_width / die_height:.3f}")
+
+tcl(f"initialize_floorplan -site {site.getName()} "
+    f"-die_area {{0 0 {die_width:.3f} {die_height:.3f}}} "
+    f"-core_area {{{core_x0:.3f} {core_y0:.3f} {core_x1:.3f} {core_y1:.3f}}}")
+tcl(f"source {env['PLATFORM_DIR']}/openRoad/make_tracks.tcl")
+
+# KEEP-OUT
+# Reserved for the chip's process monitor. Blockages run out to the die edges so that no wire on
+# M1 to M3 passes between the keep-out and the die boundary either.
+keepout_side = snap(die_height / 5, 2 * row_height, up=True)
+keepout = (core_x0, core_y0, core_x0 + keepout_side, core_y0 + keepout_side)
+blocked = (0.0, 0.0, keepout[2], keepout[3])
+odb.dbBlockage.create(block, *map(to_dbu, blocked))
+for layer_name in ("M1", "M2", "M3"):
+    odb.dbObstruction.create(block, tech.getDB().getTech().findLayer(layer_name), *map(to_dbu, blocked))
+print(f"keep-out: {keepout_side:.3f} um square at ({keepout[0]:.3f}, {keepout[1]:.3f})")
+
+# SRAM ROW
+# Two facing pairs against the south edge of the core. The left SRAM of each pair is mirrored so that
+# both pin edges face the shared channel, where the pack and unpack registers and the hold buffers sit.
+halo = MACRO_HALO_UM
+channel = SRAM_CHANNEL_UM
+placement_grid = MACRO_X_GRID_UM
+x = snap(keepout[2] + halo, placement_grid, up=True)
+y = core_y0
+sram_boxes = []
+for index, inst in enumerate(srams):
+    mirrored = index % 2 == 0
+    inst.setOrient("MY" if mirrored else "R0")
+    inst.setLocation(to_dbu(x), to_dbu(y))
+    inst.setPlacementStatus("FIRM")
+    sram_boxes.append((x, y, x + sram_width, y + sram_height))
+    print(f"{inst.getName()}: ({x:.3f}, {y:.3f}) {'MY' if mirrored else 'R0'}")
+    step = channel if mirrored else 2 * halo
+    x = snap(x + sram_width + step, placement_grid, up=True)
+sram_row_east = sram_boxes[-1][2]
+
+# ROWS
+# Rows stop a halo short of each SRAM and are left out of the keep-out. Pieces narrower than the
+# shortest useful row are dropped, so every remaining row holds taps at both ends.
+obstacles = [keepout] + [(x0 - halo, y0 - halo, x1 + halo, y1 + halo) for x0, y0, x1, y1 in sram_boxes]
+minimum_row = ROW_MIN_WIDTH_UM
+for row in list(block.getRows()):
+    box = row.getBBox()
+    row_x0, row_y0, row_x1, row_y1 = um(box.xMin()), um(box.yMin()), um(box.xMax()), um(box.yMax())
+    cuts = sorted((x0, x1) for x0, y0, x1, y1 in obstacles if y0 < row_y1 and y1 > row_y0)
+    if not cuts:
+        continue
+    pieces = []
+    start = row_x0
+    for x0, x1 in cuts:
+        if x0 > start:
+            pieces.append((start, min(x0, row_x1)))
+        start = max(start, x1)
+    if start < row_x1:
+        pieces.append((start, row_x1))
+    name, orient, row_site = row.getName(), row.getOrient(), row.getSite()
+    odb.dbRow.destroy(row)
+    for number, (x0, x1) in enumerate(pieces):
+        first = snap(x0 - row_x0, site_width, up=True)
+        count = int(round((snap(x1 - row_x0, site_width) - first) / site_width))
+        if count * site_width < minimum_row:
+            continue
+        odb.dbRow.create(block, f"{name}_{number}", row_site, to_dbu(row_x0 + first), to_dbu(row_y0),
+                         orient, "HORIZONTAL", count, site.getWidth())
+
+# REGISTER-FILE REGIONS
+# The curve tables and the histogram bins each get a fence. Members are found by name under their unit,
+# and for the histogram also the adders, which are the combinational fan-in of each register that feeds
+# back on itself.
+
+
+def area_of(inst):
+    master = inst.getMaster()
+    extra = SCAN_FLOP_EXTRA_UM2 if master.getName().startswith("DFFHQN") else 0.0
+    return um(master.getWidth()) * um(master.getHeight()) + extra
+
+
+def is_register(inst):
+    return inst.getMaster().isSequential() or inst.getMaster().getName().startswith(("DFF", "ICG"))
+
+
+def feedback_cone(flop):
+    cone = set()
+    found_self = False
+    pending = [flop.findITerm("D").getNet()]
+    seen = set()
+    while pending:
+        net = pending.pop()
+        if net is None or net.getId() in seen or net.getSigType() in ("POWER", "GROUND"):
+            continue
+        seen.add(net.getId())
+        for iterm in net.getITerms():
+            if not iterm.isOutputSignal():
+                continue
+            driver = iterm.getInst()
+            if driver.getId() == flop.getId():
+                found_self = True
+            elif not is_register(driver) and driver.getMaster().isCore() and driver.getId() not in cone:
+                cone.add(driver.getId())
+                pending.extend(other.getNet() for other in driver.getITerms()
+                               if other.isInputSignal() and other.getNet() is not None)
+    return cone if found_self else set()
+
+
+def unit_registers(unit):
+    prefix = re.compile(rf"^{unit}\.")
+    return [inst for inst in block.getInsts() if prefix.match(inst.getName()) and is_register(inst)]
+
+
+fences = []
+
+
+def overlaps(first, second):
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+
+
+def make_region(name, members, x0, y0, width, height):
+    outline = (x0, y0, x0 + width, y0 + height)
+    for other in fences + obstacles:
+        if overlaps(outline, other):
+            raise SystemExit(f"region {name} at {outline} overlaps {other}")
+    fences.append(outline)
+    box = tuple(map(to_dbu, outline))
+    region = odb.dbRegion.create(block, name)
+    region.setRegionType("EXCLUSIVE")
+    odb.dbBox.create(region, *box)
+    group = odb.dbGroup.create(region, name)
+    for inst in members:
+        group.addInst(inst)
+    fill = sum(area_of(inst) for inst in members) / (width * height)
+    print(f"region {name}: {len(members)} cells in {width:.2f} x {height:.2f} um at ({x0:.2f}, {y0:.2f}), "
+          f"{width * height / (core_width * core_height):.1%} of the core, fill {fill:.0%}")
+
+
+def region_size(members, aspect_ratio, height_limit):
+    area = sum(area_of(inst) for inst in members) / REGION_DENSITY
+    height = min(snap(math.sqrt(area / aspect_ratio), row_height, up=True), snap(height_limit, row_height))
+    width = snap(area / height, site_width, up=True)
+    return width, height
+
+
+by_id = {inst.getId(): inst for inst in block.getInsts()}
+
+above_srams = snap(core_y0 + sram_height + halo + REGION_GAP_UM, row_height, up=True)
+
+curve_members = unit_registers("u_curve_file")
+width, height = region_size(curve_members, 1.5, core_y1 - above_srams)
+x0 = snap((core_x0 + core_x1 - width) / 2, site_width)
+y0 = above_srams
+make_region("curve_file", curve_members, x0, y0, width, height)
+
+stats_registers = unit_registers("u_stats")
+adders = set()
+for register in stats_registers:
+    if register.findITerm("D") is not None:
+        adders |= feedback_cone(register)
+stats_members = stats_registers + [by_id[number] for number in sorted(adders)]
+width, height = region_size(stats_members, 1.0, core_y1 - above_srams)
+x0 = snap(core_x0 + STATS_REGION_INSET_UM, site_width, up=True)
+y0 = snap(core_y1 - height, row_height)
+make_region("histogram", stats_members, x0, y0, width, height)
+
+# PINS
+# Each interface is spread over the stretch of its edge that faces its logic. West and east pins are
+# on M4, north and south pins on M5, and place_pin puts each on the nearest track.
+bus_order = re.compile(r"^(.*?)(?:\[(\d+)\])?$")
+
+
+def port_key(name):
+    base, bit = bus_order.match(name).groups()
+    return base, int(bit) if bit is not None else -1
+
+
+def ports(*patterns):
+    names = [bterm.getName() for bterm in block.getBTerms()
+             if any(re.fullmatch(pattern, bterm.getName()) for pattern in patterns)]
+    return sorted(names, key=port_key)
+
+
+def spread(names, edge, start, end):
+    layer = "M4" if edge in ("west", "east") else "M5"
+    pitch = (end - start) / len(names)
+    for index, name in enumerate(names):
+        along = start + pitch * (index + 0.5)
+        x, y = {"west": (0, along), "east": (die_width, along),
+                "south": (along, 0), "north": (along, die_height)}[edge]
+        tcl(f"place_pin -pin_name {{{name}}} -layer {layer} -location {{{x:.3f} {y:.3f}}} "
+            f"-force_to_die_boundary")
+    print(f"pins {edge}: {len(names)} from {start:.2f} to {end:.2f} um on {layer}")
+
+
+spread(ports(r"pix_in_.*"), "west", max(keepout[3], core_y0 + 0.4 * core_height), core_y1)
+spread(ports(r"sdr_out_.*"), "east", core_y0 + 0.25 * core_height, core_y0 + 0.85 * core_height)
+spread(ports(r"meta_out_.*"), "north", core_x0 + 0.30 * core_width, core_x0 + 0.75 * core_width)
+south = ports(r"scan_in.*") + ports(r"rst_n", r"clk", r"scan_en") + ports(r"scan_out.*")
+spread(south, "south", sram_row_east + halo + 2.0, core_x1 - 2.0)
+
+unplaced = [bterm.getName() for bterm in block.getBTerms() if not bterm.getBPins()]
+if unplaced:
+    raise SystemExit(f"ports without a pin: {' '.join(unplaced)}")
+
+# TAPS
+tcl(f"tapcell -distance {tap_distance} -tapcell_master {TAP_CELL} -endcap_master {TAP_CELL}")
+
+# POWER GRID
+tcl(f"source {env['PDN_TCL']}")
+
+# SUMMARY
+placed_area = (sum(area_of(inst) for inst in block.getInsts() if inst.getMaster().isCore())
+               + sram_area)
+print(f"utilization at floorplan: {placed_area / (core_width * core_height):.1%} "
+      f"(cells, taps and SRAMs, scan flops counted at their swapped size)")
+design.writeDb(env["FLOORPLAN_DB"])
