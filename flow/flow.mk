@@ -53,6 +53,13 @@ define stamp
 	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "$@: inputs changed"; fi
 endef
 
+# A tool's whole output goes to the stage log, and its end is shown when it fails.
+define logged
+	@mkdir -p $(HDRP_BUILD)/logs $(HDRP_BUILD)/reports
+	@echo "$(2) > $(1)"
+	@$(2) > $(1) 2>&1 || { tail -n 40 $(1); echo "failed: see $(1)"; exit 1; }
+endef
+
 .PHONY: synth FORCE
 FORCE:
 
@@ -62,6 +69,84 @@ $(HDRP_BUILD)/stamps/synth: FORCE
 	$(call stamp,$(RTL_FILES) flow/synth.tcl,$(SYNTH_ENV))
 
 $(HDRP_BUILD)/1_synth.v: $(HDRP_BUILD)/stamps/synth
-	@mkdir -p $(HDRP_BUILD)/reports $(HDRP_BUILD)/logs
-	$(SYNTH_ENV) yosys -q -l $(HDRP_BUILD)/logs/1_synth.log -c flow/synth.tcl
+	$(call logged,$(HDRP_BUILD)/logs/1_synth.log,$(SYNTH_ENV) yosys -c flow/synth.tcl)
 	@cat $(HDRP_BUILD)/reports/synth_cells.txt
+
+# FLOORPLAN
+FLOORPLAN_ENV = DESIGN=$(DESIGN) \
+  PLATFORM_DIR=$(PLATFORM_DIR) \
+  TECH_LEF=$(TECH_LEF) \
+  CELL_LEFS="$(CELL_LEFS)" \
+  SRAM_LEF=$(SRAM_LEF) \
+  SYNTH_NETLIST=$(HDRP_BUILD)/1_synth.v \
+  PDN_TCL=flow/pdn.tcl \
+  FLOORPLAN_DB=$(HDRP_BUILD)/2_floorplan.odb
+
+.PHONY: floorplan
+floorplan: $(HDRP_BUILD)/2_floorplan.odb
+
+$(HDRP_BUILD)/stamps/floorplan: FORCE
+	$(call stamp,$(HDRP_BUILD)/1_synth.v flow/floorplan.py flow/pdn.tcl,$(FLOORPLAN_ENV))
+
+$(HDRP_BUILD)/2_floorplan.odb: $(HDRP_BUILD)/stamps/floorplan $(HDRP_BUILD)/1_synth.v
+	$(call logged,$(HDRP_BUILD)/logs/2_floorplan.log,$(FLOORPLAN_ENV) openroad -python -exit -threads $(FLOW_THREADS) flow/floorplan.py)
+	@grep -E "^(area|core|keep-out|region|pins|utilization|u_)" $(HDRP_BUILD)/logs/2_floorplan.log
+
+# SCAN FLOPS
+SCAN_SWAP_ENV = INPUT_DB=$(HDRP_BUILD)/2_floorplan.odb OUTPUT_DB=$(HDRP_BUILD)/2_scan.odb
+
+$(HDRP_BUILD)/stamps/scan_swap: FORCE
+	$(call stamp,$(HDRP_BUILD)/2_floorplan.odb flow/scan_swap.py,$(SCAN_SWAP_ENV))
+
+$(HDRP_BUILD)/2_scan.odb: $(HDRP_BUILD)/stamps/scan_swap $(HDRP_BUILD)/2_floorplan.odb
+	$(call logged,$(HDRP_BUILD)/logs/2_scan.log,$(SCAN_SWAP_ENV) openroad -python -exit -threads $(FLOW_THREADS) flow/scan_swap.py)
+	@grep -E "^swapped" $(HDRP_BUILD)/logs/2_scan.log
+
+# GLOBAL PLACEMENT
+PLACE_DENSITY := 0.60
+# SLVT is held back through placement and left to timing repair after the clock tree.
+STA_ENV = PLATFORM_DIR=$(PLATFORM_DIR) \
+  SLOW_LIBS="$(SLOW_LIBS)" \
+  SDC_FILE=constraints/func.sdc \
+  DONT_USE_CELLS="$(DONT_USE_CELLS) *_ASAP7_75t_SL"
+GLOBAL_PLACE_ENV = $(STA_ENV) \
+  INPUT_DB=$(HDRP_BUILD)/2_scan.odb \
+  OUTPUT_DB=$(HDRP_BUILD)/3_1_global_place.odb \
+  PLACE_DENSITY=$(PLACE_DENSITY)
+
+$(HDRP_BUILD)/stamps/global_place: FORCE
+	$(call stamp,$(HDRP_BUILD)/2_scan.odb flow/load.tcl flow/global_place.tcl constraints/func.sdc,$(GLOBAL_PLACE_ENV))
+
+$(HDRP_BUILD)/3_1_global_place.odb: $(HDRP_BUILD)/stamps/global_place $(HDRP_BUILD)/2_scan.odb
+	$(call logged,$(HDRP_BUILD)/logs/3_1_global_place.log,$(GLOBAL_PLACE_ENV) openroad -exit -no_splash -threads $(FLOW_THREADS) flow/global_place.tcl)
+	@grep -E "^(tns|wns)" $(HDRP_BUILD)/logs/3_1_global_place.log
+
+# SCAN CHAINS
+SCAN_STITCH_ENV = INPUT_DB=$(HDRP_BUILD)/3_1_global_place.odb OUTPUT_DB=$(HDRP_BUILD)/3_2_scan_chains.odb
+
+$(HDRP_BUILD)/stamps/scan_stitch: FORCE
+	$(call stamp,$(HDRP_BUILD)/3_1_global_place.odb flow/scan_stitch.py,$(SCAN_STITCH_ENV))
+
+$(HDRP_BUILD)/3_2_scan_chains.odb: $(HDRP_BUILD)/stamps/scan_stitch $(HDRP_BUILD)/3_1_global_place.odb
+	$(call logged,$(HDRP_BUILD)/logs/3_2_scan_chains.log,$(SCAN_STITCH_ENV) openroad -python -exit -threads $(FLOW_THREADS) flow/scan_stitch.py)
+	@grep -E "^scan chains" $(HDRP_BUILD)/logs/3_2_scan_chains.log
+
+# PLACEMENT
+PLACE_ENV = $(STA_ENV) \
+  INPUT_DB=$(HDRP_BUILD)/3_2_scan_chains.odb \
+  OUTPUT_DB=$(HDRP_BUILD)/3_place.odb \
+  REPORT_DIR=$(HDRP_BUILD)/reports
+
+.PHONY: place
+place: $(HDRP_BUILD)/3_place.odb $(HDRP_BUILD)/reports/place.png
+
+$(HDRP_BUILD)/stamps/place: FORCE
+	$(call stamp,$(HDRP_BUILD)/3_2_scan_chains.odb flow/load.tcl flow/place.tcl constraints/func.sdc,$(PLACE_ENV))
+
+$(HDRP_BUILD)/3_place.odb: $(HDRP_BUILD)/stamps/place $(HDRP_BUILD)/3_2_scan_chains.odb
+	$(call logged,$(HDRP_BUILD)/logs/3_place.log,$(PLACE_ENV) openroad -exit -no_splash -threads $(FLOW_THREADS) flow/place.tcl)
+	@grep -E "^(tns|wns|worst slack|Design area)" $(HDRP_BUILD)/logs/3_place.log
+
+# LAYOUT PICTURE
+$(HDRP_BUILD)/reports/place.png: $(HDRP_BUILD)/3_place.odb flow/image.tcl
+	$(call logged,$(HDRP_BUILD)/logs/3_place_image.log,QT_QPA_PLATFORM=offscreen IMAGE_DB=$< IMAGE_FILE=$@ openroad -exit -no_splash flow/image.tcl)
