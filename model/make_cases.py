@@ -174,6 +174,11 @@ def run_config():
     stimulus.setup(WIDTH=7680, HEIGHT=4320)
     stimulus.setup(WIDTH=64, HEIGHT=2)
     stimulus.frame(picture(rng, 64, 2, 120, spread=40))
+
+    # a picture above code 960 limits lo; a narrow top quantile puts the mean above hi
+    stimulus.frame(picture(rng, 64, 2, 1000, spread=10, noise=12, high=1023, low=977))
+    stimulus.setup(LO_THRESHOLD=0, HI_THRESHOLD=1023, SMOOTHING=256)
+    stimulus.frame(picture(rng, 64, 2, 500, spread=300))
     return Run("config", [Segment(stimulus)], sdr_sink=(200, 0, 0, 0, 0x3003))
 
 
@@ -375,13 +380,65 @@ def run_reset_load():
     return Run("reset_load", [
         Segment(first, (AFTER_META, 2 * PACKET_WORDS + 40, 0, 5)),
         Segment(second, (AFTER_START, 0, 300, 3)),
-        Segment(third, (AFTER_INPUT, third_close, 500, 4)),
+        Segment(third, (AFTER_INPUT, third_close, 400, 4)),
         Segment(fourth)],
         meta_sink=(160, 0, 0, 0, 0x0909))
 
 
+def run_mixed():
+    rng = random.Random(1010)
+    stimulus = Stimulus()
+    width, height = 64, 2
+    stimulus.setup(WIDTH=width, HEIGHT=height)
+    registers = [name for name in ADDRESS if name not in ("WIDTH", "HEIGHT")]
+
+    for number in range(12):
+        # settings, now and then out of range
+        if rng.random() < 0.6:
+            width = rng.choice(range(64, 200, 8))
+            height = rng.choice((2, 4, 6))
+            stimulus.setup(idle=rng.randint(0, 30), WIDTH=width, HEIGHT=height)
+        for _ in range(rng.randint(0, 4)):
+            register = rng.choice(registers)
+            value = rng.choice((rng.randint(0, 1023), rng.randint(0, 65535), rng.randint(0, 300)))
+            stimulus.config(register, value, last=rng.random() < 0.3)
+        if rng.random() < 0.3:
+            stimulus.config(rng.choice((0x09, 0x30, 0xFE)), rng.randint(0, 1 << 31))
+
+        # beats ahead of the start of frame
+        for _ in range(rng.choice((0, 0, 3))):
+            stimulus.video((rng.randint(0, 1023), 512, rng.randint(0, 1023), 512), last=rng.random() < 0.2)
+
+        # the frame, with a fault in one line in three
+        content = picture(rng, width, height, rng.randint(150, 850), spread=rng.randint(20, 300))
+        for line_number, line in enumerate(content):
+            fault = rng.choice(("none", "none", "none", "none", "short", "long", "config", "early"))
+            if line_number == 0 and fault == "early":
+                fault = "none"
+            for position, pixels in enumerate(line):
+                start = line_number == 0 and position == 0
+                if fault == "early" and position == len(line) // 3:
+                    break
+                if fault == "short" and position == len(line) // 2:
+                    stimulus.video(pixels, start=start, last=True)
+                    break
+                if fault == "config" and position == 5:
+                    stimulus.config(rng.choice(registers), rng.randint(0, 600), both=rng.random() < 0.5)
+                last = position == len(line) - 1 and fault != "long"
+                stimulus.video(pixels, start=start, last=last, idle=rng.choice((0,) * 12 + (1, 3)))
+            if fault == "long":
+                for extra in range(rng.randint(1, 4)):
+                    stimulus.video(line[extra], last=extra == 0 and rng.random() < 0.5)
+                stimulus.video(line[0], last=True)
+            if fault == "early":
+                break
+
+    return Run("mixed", [Segment(stimulus)],
+               sdr_sink=(64, 150, 10, 120, 0x1010), meta_sink=(100, 300, 10, 300, 0x2020))
+
+
 RUNS = [run_workload, run_backpressure, run_config, run_scene, run_widths, run_fullline,
-        run_malformed, run_reset_frame, run_reset_load]
+        run_malformed, run_reset_frame, run_reset_load, run_mixed]
 
 
 # EXPECTED OUTPUT
