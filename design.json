@@ -16,21 +16,59 @@
     "rtl/hdrp.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.888, "target_ns": 0.888}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.888,
+      "target_ns": 0.888
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "hdrp_tb",
-    "files": ["tb/hdrp_tb.sv"],
+    "files": [
+      "tb/hdrp_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure",
+      "+test=config",
+      "+test=scene",
+      "+test=widths",
+      "+test=fullline",
+      "+test=malformed",
+      "+test=reset_frame",
+      "+test=reset_load",
+      "+test=mixed"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/hdrp_model.py",
-  "macros": ["fakeram_256x128"],
+  "macros": [
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
