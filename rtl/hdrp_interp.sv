@@ -25,16 +25,15 @@ module hdrp_interp #(
   end
 
   // MULTIPLY-ADD
-  // lo * 2^F + (hi - lo) * f is written as a sum of products so that it maps to one carry-save tree.
-  // The true value is never negative and fits WIDTH bits, so arithmetic modulo 2^WIDTH is exact.
-  // SHIFT may be F (a 12-bit result) or F + 2 (at most 1024).
+  // lo * (2^F - f) + hi * f equals lo plus, for each fraction bit j, either hi or lo shifted by j. That
+  // leaves F + 2 positive rows for one carry-save tree, where the products would each need their own adder.
   logic [WIDTH-1:0] sum;
 
   always_comb begin
-    sum = (WIDTH'(lo_q) << F)
-        + WIDTH'(hi_q) * WIDTH'(fraction_q)
-        - WIDTH'(lo_q) * WIDTH'(fraction_q)
-        + (WIDTH'(1) << (SHIFT - 1));
+    sum = WIDTH'(lo_q) + (WIDTH'(1) << (SHIFT - 1));
+    for (int j = 0; j < F; j++) begin
+      sum = sum + (WIDTH'(fraction_q[j] ? hi_q : lo_q) << j);
+    end
   end
 
   always_ff @(posedge clk) begin
