@@ -61,51 +61,81 @@ module hdrp_input (
   logic        close_pending;   // frame closes when the padding ends
   logic        held;            // early start-of-frame beat waiting in the hold register
   logic        config_pending;  // configuration beat in the port register
-  logic [12:0] line;
-  logic [11:0] position;
-  logic [4:0]  credits;
+  logic [12:0] beat_line;
+  logic [4:0]  credits;         // the beat in the port register is not yet taken off
   logic [39:0] port_data;
   logic [39:0] held_data;
   logic        held_last;
 
+  // NEXT POSITION
+  // The position and line of the next beat come from registers only, so that no wide logic hangs on
+  // the input pins, which arrive late in the cycle. beat_index and beat_line take them at every edge,
+  // so between beats they already hold the next beat's place. Outside a frame the next beat can only
+  // open one.
+  logic [11:0] next_position;
+  logic [12:0] next_line;
+  logic        line_end;
+  logic        frame_end;
+  logic [4:0]  spare;
+  logic        available;
+
+  always_comb begin
+    if (!in_frame) begin
+      next_position = '0;
+      next_line = '0;
+    end else if (!beat_valid) begin
+      next_position = beat_index;
+      next_line = beat_line;
+    end else if (beat_eol) begin
+      next_position = '0;
+      next_line = beat_line + 13'd1;
+    end else begin
+      next_position = beat_index + 12'd1;
+      next_line = beat_line;
+    end
+  end
+
+  assign line_end = next_position == frame_width[12:1] - 12'd1;
+  assign frame_end = next_line == frame_height - 13'd1;
+  assign spare = credits - 5'(beat_valid) + 5'(credit_return);
+  assign available = credits != 5'(beat_valid);
+
   // BEAT DECODE
   logic accept;
   logic video;
-  logic line_end;
-  logic frame_end;
+  logic config_beat;
   logic open_frame;
   logic early_sof;
   logic drop;
   logic take;
   logic pad_beat;
   logic release_beat;
+  logic opening;
   logic enter;
 
   assign accept = pix_in_tvalid & pix_in_tready;
   assign video = accept & ~pix_in_tuser[1];
-  assign line_end = position == frame_width[12:1] - 12'd1;
-  assign frame_end = line == frame_height - 13'd1;
+  assign config_beat = accept & pix_in_tuser[1];
   assign open_frame = video & pix_in_tuser[0] & ~in_frame;
   assign early_sof = video & pix_in_tuser[0] & in_frame;
   assign drop = video & ~pix_in_tuser[0] & (~in_frame | drop_line);
   assign take = video & ~pix_in_tuser[0] & in_frame & ~drop_line;
-  assign pad_beat = pad & (credits != 5'd0);
-  assign release_beat = held & ~in_frame & (open | clear_stats) & (credits != 5'd0);
-  assign enter = take | open_frame | pad_beat | release_beat;
+  assign pad_beat = pad & available;
+  assign release_beat = held & ~in_frame & (open | clear_stats) & available;
+  assign opening = open_frame | release_beat;
+  assign enter = take | opening | pad_beat;
 
   // NEXT STATE
-  logic        open_next;
-  logic        in_frame_next;
-  logic        drop_line_next;
-  logic        pad_next;
-  logic        pad_extra_next;
-  logic        close_pending_next;
-  logic        held_next;
-  logic [12:0] line_next;
-  logic [11:0] position_next;
-  logic        close;
-  logic        short_line;
-  logic        long_line;
+  logic open_next;
+  logic in_frame_next;
+  logic drop_line_next;
+  logic pad_next;
+  logic pad_extra_next;
+  logic close_pending_next;
+  logic held_next;
+  logic close;
+  logic short_line;
+  logic long_line;
 
   always_comb begin
     open_next = open | clear_stats;
@@ -115,19 +145,15 @@ module hdrp_input (
     pad_extra_next = pad_extra;
     close_pending_next = close_pending;
     held_next = held;
-    line_next = line;
-    position_next = position;
     close = 1'b0;
     short_line = 1'b0;
     long_line = 1'b0;
 
     // A start of frame opens it at line 0, from the port or from the hold register. Position 0 is never
     // the end of a line, because a line has at least 32 beats.
-    if (open_frame || release_beat) begin
+    if (opening) begin
       in_frame_next = 1'b1;
       held_next = 1'b0;
-      line_next = '0;
-      position_next = 12'd1;
       if (open_frame ? pix_in_tlast : held_last) begin
         short_line = 1'b1;
         pad_next = 1'b1;
@@ -136,8 +162,6 @@ module hdrp_input (
 
     if (take || pad_beat) begin
       if (line_end) begin
-        position_next = '0;
-        line_next = line + 13'd1;
         if (take && !pix_in_tlast) begin
           long_line = 1'b1;
           drop_line_next = 1'b1;
@@ -148,12 +172,9 @@ module hdrp_input (
           pad_next = 1'b0;
           close = frame_end | close_pending;
         end
-      end else begin
-        position_next = position + 12'd1;
-        if (take && pix_in_tlast) begin
-          short_line = 1'b1;
-          pad_next = 1'b1;
-        end
+      end else if (take && pix_in_tlast) begin
+        short_line = 1'b1;
+        pad_next = 1'b1;
       end
     end
 
@@ -165,10 +186,10 @@ module hdrp_input (
     if (early_sof) begin
       held_next = 1'b1;
       drop_line_next = 1'b0;
-      pad_next = position != '0 || line[0];
-      pad_extra_next = position != '0 && !line[0];
+      pad_next = next_position != '0 || next_line[0];
+      pad_extra_next = next_position != '0 && !next_line[0];
       close_pending_next = 1'b1;
-      close = position == '0 && !line[0];
+      close = next_position == '0 && !next_line[0];
     end
 
     if (close) begin
@@ -182,15 +203,33 @@ module hdrp_input (
 
   // HANDSHAKE
   // tready is registered, so it looks one edge ahead: it falls with a beat that closes the frame,
-  // starts padding or is a configuration write, and it needs a credit left after this edge.
-  logic used;
-  logic credit_left;
+  // starts padding or is a configuration write, and it needs a credit left after this edge. It is
+  // written as a mux on the late pins, with every other term taken from registers. A beat can only be
+  // accepted while the input is open, not padding and holding nothing, and a dropped beat is counted
+  // as if it took a credit.
+  logic ready_idle;
+  logic ready_sof;
+  logic ready_last;
+  logic ready_more;
   logic ready_next;
 
-  assign used = accept | pad_beat | release_beat;
-  assign credit_left = used ? credits > 5'd1 || (credits == 5'd1 && credit_return)
-                            : credits != 5'd0 || credit_return;
-  assign ready_next = ~reset & open_next & ~pad_next & ~held_next & ~(accept & pix_in_tuser[1]) & credit_left;
+  assign ready_idle = ~reset & open_next & ~pad_next & ~held_next
+                    & (pad_beat | release_beat ? spare > 5'd1 : spare != 5'd0);
+  assign ready_sof = spare > 5'd1 && !in_frame;
+  assign ready_last = spare > 5'd1 && (!in_frame || drop_line || (line_end && !frame_end));
+  assign ready_more = spare > 5'd1 && (!in_frame || drop_line || !(line_end && frame_end));
+
+  always_comb begin
+    if (!accept) begin
+      ready_next = ready_idle;
+    end else if (pix_in_tuser[1]) begin
+      ready_next = 1'b0;
+    end else if (pix_in_tuser[0]) begin
+      ready_next = ready_sof & ~pix_in_tlast;
+    end else begin
+      ready_next = pix_in_tlast ? ready_last : ready_more;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset_in) begin
@@ -201,6 +240,8 @@ module hdrp_input (
   end
 
   // CONTROL REGISTERS
+  logic drop_q;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       open <= 1'b0;
@@ -211,8 +252,7 @@ module hdrp_input (
       close_pending <= 1'b0;
       held <= 1'b0;
       config_pending <= 1'b0;
-      line <= '0;
-      position <= '0;
+      drop_q <= 1'b0;
       credits <= 5'd16;
       beat_valid <= 1'b0;
       frame_done <= 1'b0;
@@ -226,13 +266,14 @@ module hdrp_input (
       pad_extra <= pad_extra_next;
       close_pending <= close_pending_next;
       held <= held_next;
-      config_pending <= accept & pix_in_tuser[1];
-      line <= line_next;
-      position <= position_next;
-      credits <= credits - 5'(enter) + 5'(credit_return);
+      config_pending <= config_beat;
+      drop_q <= drop;
+      credits <= spare;
       beat_valid <= enter;
       frame_done <= close;
-      if (open_frame || release_beat) begin
+      // The geometry is taken one cycle after the start of frame. Position 1 of line 0 is never the end
+      // of a line or a frame, so the beat after it does not need it yet.
+      if (beat_valid && beat_sof) begin
         frame_width <= config_width;
         frame_height <= config_height;
       end
@@ -252,14 +293,13 @@ module hdrp_input (
       held_data <= pix_in_tdata;
       held_last <= pix_in_tlast;
     end
-    if (enter) begin
-      beat_sof <= open_frame | release_beat;
-      beat_eol <= ~(open_frame | release_beat) & line_end;
-      beat_odd <= ~(open_frame | release_beat) & line[0];
-      beat_index <= open_frame || release_beat ? '0 : position;
-    end
+    beat_sof <= opening;
+    beat_eol <= line_end;
+    beat_line <= next_line;
+    beat_index <= next_position;
   end
 
+  assign beat_odd = beat_line[0];
   assign beat_y0 = port_data[9:0];
   assign beat_cb = port_data[19:10];
   assign beat_y1 = port_data[29:20];
@@ -277,9 +317,8 @@ module hdrp_input (
       input_flags <= {5'd0, short_line};
       dropped_count <= '0;
     end else begin
-      input_flags <= input_flags | {accept & pix_in_tuser[1] & in_frame, config_error, drop, early_sof,
-                                    long_line, short_line};
-      if (drop && dropped_count != '1) begin
+      input_flags <= input_flags | {config_beat & in_frame, config_error, drop, early_sof, long_line, short_line};
+      if (drop_q && dropped_count != '1) begin
         dropped_count <= dropped_count + 32'd1;
       end
     end
