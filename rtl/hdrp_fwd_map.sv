@@ -98,14 +98,17 @@ module hdrp_fwd_map #(
   end
 
   // CURVE READS, CYCLES 3 AND 4
-  logic [11:0] luma_round0;
-  logic [11:0] luma_round1;
+  // Every LUMA entry lies in 256 to 3760, so the rounded luma already lies in 64 to 940 and its clamp
+  // is not built.
+  logic [9:0]  luma_round0;
+  logic [9:0]  luma_round1;
   logic [11:0] scale_prev;
   logic [11:0] scale_cur;
 
   hdrp_interp #(
-    .N     (N),
-    .SHIFT (F + 2)
+    .N      (N),
+    .SHIFT  (F + 2),
+    .RESULT (10)
   ) u_luma_interp0 (
     .clk      (clk),
     .lo       (curve_lo[0]),
@@ -115,8 +118,9 @@ module hdrp_fwd_map #(
   );
 
   hdrp_interp #(
-    .N     (N),
-    .SHIFT (F + 2)
+    .N      (N),
+    .SHIFT  (F + 2),
+    .RESULT (10)
   ) u_luma_interp1 (
     .clk      (clk),
     .lo       (curve_lo[1]),
@@ -147,22 +151,13 @@ module hdrp_fwd_map #(
     .result   (scale_cur)
   );
 
-  // LUMA CLAMP AND CHROMA PRODUCTS, CYCLE 5
+  // CHROMA PRODUCTS, CYCLE 5
   logic [9:0]         luma0;
   logic [9:0]         luma1;
   logic signed [21:0] cb_even_product;
   logic signed [21:0] cr_even_product;
   logic signed [21:0] cb_odd_product;
   logic signed [21:0] cr_odd_product;
-
-  function automatic logic [9:0] clamp_luma(input logic [11:0] value);
-    if (value < 12'd64) begin
-      return 10'd64;
-    end else if (value > 12'd940) begin
-      return 10'd940;
-    end
-    return value[9:0];
-  endfunction
 
   // (C - 512) times a 1.11 scale. Offset binary turns into two's complement by inverting the top bit.
   function automatic logic signed [21:0] scale_chroma(input logic [9:0] sample, input logic [11:0] scale);
@@ -174,8 +169,8 @@ module hdrp_fwd_map #(
   endfunction
 
   always_ff @(posedge clk) begin
-    luma0 <= clamp_luma(luma_round0);
-    luma1 <= clamp_luma(luma_round1);
+    luma0 <= luma_round0;
+    luma1 <= luma_round1;
     cb_even_product <= scale_chroma(cb_even[4], scale_prev);
     cr_even_product <= scale_chroma(cr_even[4], scale_prev);
     cb_odd_product <= scale_chroma(cb_odd[4], scale_cur);

@@ -2,13 +2,14 @@
 module hdrp_interp #(
   parameter int N = 33,
   parameter int SHIFT = 5,
+  parameter int RESULT = 12,
   localparam int F = 10 - $clog2(N - 1)
 ) (
-  input  logic         clk,
-  input  logic [11:0]  lo,
-  input  logic [11:0]  hi,
-  input  logic [F-1:0] fraction,
-  output logic [11:0]  result
+  input  logic              clk,
+  input  logic [11:0]       lo,
+  input  logic [11:0]       hi,
+  input  logic [F-1:0]      fraction,
+  output logic [RESULT-1:0] result
 );
 
   localparam int WIDTH = 14 + F;
@@ -37,7 +38,7 @@ module hdrp_interp #(
   end
 
   always_ff @(posedge clk) begin
-    result <= sum[SHIFT +: 12];
+    result <= sum[SHIFT +: RESULT];
   end
 
 endmodule
