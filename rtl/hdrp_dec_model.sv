@@ -52,8 +52,10 @@ module hdrp_dec_model #(
   // Stage 0 is the mapper's output register, and the curve reads land in stage 3.
   logic [6:1]      valid;
   logic [6:1]      odd;
-  logic [6:1][9:0] y0;
-  logic [6:1][9:0] y1;
+  logic [4:1][9:0] y0;
+  logic [4:1][9:0] y1;
+  logic [6:5][3:0] band0;           // luma band after stage 4
+  logic [6:5][3:0] band1;
   logic [5:1][9:0] cb_hdr;
   logic [5:1][9:0] cr_hdr;
   logic [3:1][9:0] cb_sdr;
@@ -66,8 +68,10 @@ module hdrp_dec_model #(
       valid <= {valid[5:1], map_valid};
     end
     odd <= {odd[5:1], map_odd};
-    y0 <= {y0[5:1], hdr_y0};
-    y1 <= {y1[5:1], hdr_y1};
+    y0 <= {y0[3:1], hdr_y0};
+    y1 <= {y1[3:1], hdr_y1};
+    band0 <= {band0[5], y0[4][9:6]};
+    band1 <= {band1[5], y1[4][9:6]};
     cb_hdr <= {cb_hdr[4:1], hdr_cb};
     cr_hdr <= {cr_hdr[4:1], hdr_cr};
     cb_sdr <= {cb_sdr[2:1], map_data[19:10]};
@@ -223,8 +227,8 @@ module hdrp_dec_model #(
       band_hit0 <= '0;
       band_hit1 <= '0;
     end else begin
-      band_hit0 <= valid[6] ? 16'd1 << y0[6][9:6] : '0;
-      band_hit1 <= valid[6] ? 16'd1 << y1[6][9:6] : '0;
+      band_hit0 <= valid[6] ? 16'd1 << band0[6] : '0;
+      band_hit1 <= valid[6] ? 16'd1 << band1[6] : '0;
     end
     pixel_error0 <= 12'(luma_error0_q) + (odd[6] ? 12'(cb_error0) + 12'(cr_error0) : 12'd0);
     pixel_error1 <= 12'(luma_error1_q) + (odd[6] ? 12'(cb_error1) + 12'(cr_error1) : 12'd0);
