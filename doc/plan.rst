@@ -302,6 +302,33 @@ A frame opens on a video beat with ``tuser[0]``. After reset and after each fram
 
 After the frame's last beat, the input stage drops ``pix_in_tready`` and holds the input off until the load has ended and the metadata packet's last word has been accepted. The statistics, band errors, dropped-beat count and error flags are then cleared, and the input reopens. A metadata sink that stalls extends the hold-off but not the load, and no data is lost. An 8K60 source has hundreds of thousands of blanking cycles per frame, so in service the hold-off never reaches the source.
 
+Sizing
+======
+
+N was chosen at the first synthesis of the full RTL, to come nearest the planned 50,000 placed cells. The same RTL was synthesized at each legal N with the flow's synthesis stage (LVT, 888 ps target):
+
+.. list-table::
+   :header-rows: 1
+
+   * - N
+     - cells
+     - flip-flops
+     - cell area (um2)
+   * - 17
+     - 60,137
+     - 7,339
+     - 7,045
+   * - 33
+     - 66,972
+     - 8,288
+     - 7,822
+   * - 65
+     - 77,958
+     - 10,111
+     - 9,048
+
+We build N = 17. Every N lies above the estimate, because the 64 histogram bins with their own incrementers and the engine's divider and multiplier take more cells than planned (about 13,000 and 9,500). N = 17 is the nearest, and the load schedule fits 4,000 cycles at every N, so the choice stays open if the curves need more points. A curve of 17 entries has segments of 64 codes, one per error band.
+
 Pipeline and latency
 ====================
 

@@ -1,6 +1,6 @@
 // SL-HDR pre-processor: PQ 4:2:2 input, SDR 4:2:0 output and per-frame metadata.
 module hdrp #(
-  parameter int N = 33
+  parameter int N = 17
 ) (
   input  logic        clk,
   input  logic        rst_n,
