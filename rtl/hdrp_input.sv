@@ -372,18 +372,33 @@ module hdrp_input (
       cfg_saturation <= 8'd128;
       cfg_band_limit <= '1;
     end else begin
-      case (config_address) inside
-        8'h00: config_width <= config_value[12:0];
-        8'h01: config_height <= config_value[12:0];
-        8'h02: cfg_lo_threshold <= config_value[9:0];
-        8'h03: cfg_hi_threshold <= config_value[9:0];
-        8'h04: cfg_smoothing <= config_value[8:0];
-        8'h05: cfg_scene_threshold <= config_value[9:0];
-        8'h06: cfg_knee_target <= config_value[9:0];
-        8'h07: cfg_saturation <= config_value[7:0];
-        [8'h10:8'h1F]: cfg_band_limit[16 * config_address[3:0] +: 16] <= config_value[15:0];
-        default: ;
-      endcase
+      if (config_address == 8'h00) begin
+        config_width <= config_value[12:0];
+      end
+      if (config_address == 8'h01) begin
+        config_height <= config_value[12:0];
+      end
+      if (config_address == 8'h02) begin
+        cfg_lo_threshold <= config_value[9:0];
+      end
+      if (config_address == 8'h03) begin
+        cfg_hi_threshold <= config_value[9:0];
+      end
+      if (config_address == 8'h04) begin
+        cfg_smoothing <= config_value[8:0];
+      end
+      if (config_address == 8'h05) begin
+        cfg_scene_threshold <= config_value[9:0];
+      end
+      if (config_address == 8'h06) begin
+        cfg_knee_target <= config_value[9:0];
+      end
+      if (config_address == 8'h07) begin
+        cfg_saturation <= config_value[7:0];
+      end
+      if (config_address[7:4] == 4'h1) begin
+        cfg_band_limit[16 * config_address[3:0] +: 16] <= config_value[15:0];
+      end
     end
   end
 
