@@ -64,8 +64,11 @@ module hdrp_out_buffer (
     end
   end
 
+  // Every beat is written at the write pointer, which only moves when the beat stays in the queue. A
+  // beat that goes straight to the head leaves a free slot behind, and sdr_out_tready, which arrives
+  // late, reaches the pointer but not the storage.
   always_ff @(posedge clk) begin
-    if (queue_write) begin
+    if (map_valid) begin
       queue[write_pointer] <= {map_user, map_last, map_data};
     end
   end
