@@ -59,50 +59,46 @@ row_height = um(site.getHeight())
 
 # AREA AT SYNTHESIS
 # Scan flops are 0.27 x 0.27 um larger than their DFFHQN originals, so each flop counts 0.073 um2 more.
-sram_name = SRAM_MASTER
-srams = sorted((inst for inst in block.getInsts() if inst.getMaster().getName() == sram_name),
+srams = sorted((inst for inst in block.getInsts() if inst.getMaster().getName() == SRAM_MASTER),
                key=lambda inst: inst.getName())
 cells = [inst for inst in block.getInsts() if inst.getMaster().isCore()]
 flops = [inst for inst in cells if inst.getMaster().getName().startswith("DFFHQN")]
 cell_area = sum(um(inst.getMaster().getWidth()) * um(inst.getMaster().getHeight()) for inst in cells)
-sram_width = um(db.findMaster(sram_name).getWidth())
-sram_height = um(db.findMaster(sram_name).getHeight())
+sram_width = um(db.findMaster(SRAM_MASTER).getWidth())
+sram_height = um(db.findMaster(SRAM_MASTER).getHeight())
 sram_area = len(srams) * sram_width * sram_height
 scan_area = len(flops) * SCAN_FLOP_EXTRA_UM2
 
 tap_master = db.findMaster(TAP_CELL)
 tap_area = um(tap_master.getWidth()) * um(tap_master.getHeight())
-tap_distance = TAP_DISTANCE_UM
 
 # OUTLINE
 # The die is a 1.3:1 rectangle and the core sits inside it by a margin for the pins. Taps depend on the
 # outline, so the estimate is repeated until the core stops moving.
-utilization = CORE_UTILIZATION
-aspect = DIE_ASPECT
-margin = DIE_MARGIN_UM
 taps = 0
 for _ in range(5):
-    core_area = (cell_area + tap_area * taps + sram_area + scan_area) / utilization
+    core_area = (cell_area + tap_area * taps + sram_area + scan_area) / CORE_UTILIZATION
     # (aspect * h - 2 * margin) * (h - 2 * margin) = core_area, solved for the die height h
-    b = 2 * margin * (1 + aspect)
-    die_height = (b + math.sqrt(b * b - 4 * aspect * (4 * margin * margin - core_area))) / (2 * aspect)
-    die_width = aspect * die_height
-    rows = (die_height - 2 * margin) / row_height
-    taps = rows * (2 + (die_width - 2 * margin) / tap_distance)
+    b = 2 * DIE_MARGIN_UM * (1 + DIE_ASPECT)
+    c = 4 * DIE_MARGIN_UM * DIE_MARGIN_UM - core_area
+    die_height = (b + math.sqrt(b * b - 4 * DIE_ASPECT * c)) / (2 * DIE_ASPECT)
+    die_width = DIE_ASPECT * die_height
+    rows = (die_height - 2 * DIE_MARGIN_UM) / row_height
+    taps = rows * (2 + (die_width - 2 * DIE_MARGIN_UM) / (2 * TAP_DISTANCE_UM))
 
 # Core edges fall on whole rows and sites, and its height on an even number of rows.
-core_width = snap(die_width - 2 * margin, site_width)
-core_height = snap(die_height - 2 * margin, 2 * row_height)
-die_width = core_width + 2 * margin
-die_height = core_height + 2 * margin
-core_x0, core_y0 = margin, margin
-core_x1, core_y1 = margin + core_width, margin + core_height
+core_width = snap(die_width - 2 * DIE_MARGIN_UM, site_width)
+core_height = snap(die_height - 2 * DIE_MARGIN_UM, 2 * row_height)
+die_width = core_width + 2 * DIE_MARGIN_UM
+die_height = core_height + 2 * DIE_MARGIN_UM
+core_x0, core_y0 = DIE_MARGIN_UM, DIE_MARGIN_UM
+core_x1, core_y1 = DIE_MARGIN_UM + core_width, DIE_MARGIN_UM + core_height
 
 print(f"area at synthesis: cells {cell_area:.1f} um2 ({len(cells)} cells, {len(flops)} flops), "
       f"SRAMs {sram_area:.1f} um2 ({len(srams)} x {sram_width} x {sram_height}), "
       f"scan flops +{scan_area:.1f} um2, taps about {tap_area * taps:.1f} um2 ({taps:.0f})")
 print(f"core {core_width:.3f} x {core_height:.3f} um = {core_width * core_height:.1f} um2 "
-      f"for {utilization:.0%} utilization; die {die_width:.3f} x {die_height:.3f} um, "
+      f"for {CORE_UTILIZATION:.0%} utilization; die {die_width:.3f} x {die_height:.3f} um, "
       f"ratio {die_width / die_height:.3f}")
 
 tcl(f"initialize_floorplan -site {site.getName()} "
@@ -118,16 +114,13 @@ keepout = (core_x0, core_y0, core_x0 + keepout_side, core_y0 + keepout_side)
 blocked = (0.0, 0.0, keepout[2], keepout[3])
 odb.dbBlockage.create(block, *map(to_dbu, blocked))
 for layer_name in ("M1", "M2", "M3"):
-    odb.dbObstruction.create(block, tech.getDB().getTech().findLayer(layer_name), *map(to_dbu, blocked))
+    odb.dbObstruction.create(block, db.getTech().findLayer(layer_name), *map(to_dbu, blocked))
 print(f"keep-out: {keepout_side:.3f} um square at ({keepout[0]:.3f}, {keepout[1]:.3f})")
 
 # SRAM ROW
 # Two facing pairs against the south edge of the core. The left SRAM of each pair is mirrored so that
 # both pin edges face the shared channel, where the pack and unpack registers and the hold buffers sit.
-halo = MACRO_HALO_UM
-channel = SRAM_CHANNEL_UM
-placement_grid = MACRO_X_GRID_UM
-x = snap(keepout[2] + halo, placement_grid, up=True)
+x = snap(keepout[2] + MACRO_HALO_UM, MACRO_X_GRID_UM, up=True)
 y = core_y0
 sram_boxes = []
 for index, inst in enumerate(srams):
@@ -137,14 +130,15 @@ for index, inst in enumerate(srams):
     inst.setPlacementStatus("FIRM")
     sram_boxes.append((x, y, x + sram_width, y + sram_height))
     print(f"{inst.getName()}: ({x:.3f}, {y:.3f}) {'MY' if mirrored else 'R0'}")
-    step = channel if mirrored else 2 * halo
-    x = snap(x + sram_width + step, placement_grid, up=True)
+    step = SRAM_CHANNEL_UM if mirrored else 2 * MACRO_HALO_UM
+    x = snap(x + sram_width + step, MACRO_X_GRID_UM, up=True)
 sram_row_east = sram_boxes[-1][2]
 
 # ROWS
 # Rows stop a halo short of each SRAM and are left out of the keep-out. Pieces narrower than the
 # shortest useful row are dropped, so every remaining row holds taps at both ends.
-obstacles = [keepout] + [(x0 - halo, y0 - halo, x1 + halo, y1 + halo) for x0, y0, x1, y1 in sram_boxes]
+obstacles = [keepout] + [(x0 - MACRO_HALO_UM, y0 - MACRO_HALO_UM, x1 + MACRO_HALO_UM, y1 + MACRO_HALO_UM)
+                         for x0, y0, x1, y1 in sram_boxes]
 minimum_row = ROW_MIN_WIDTH_UM
 for row in list(block.getRows()):
     box = row.getBBox()
@@ -248,7 +242,7 @@ def region_size(members, aspect_ratio, height_limit):
 
 by_id = {inst.getId(): inst for inst in block.getInsts()}
 
-above_srams = snap(core_y0 + sram_height + halo + REGION_GAP_UM, row_height, up=True)
+above_srams = snap(core_y0 + sram_height + MACRO_HALO_UM + REGION_GAP_UM, row_height, up=True)
 
 curve_members = unit_registers("u_curve_file")
 width, height = region_size(curve_members, 1.5, core_y1 - above_srams)
@@ -300,14 +294,14 @@ spread(ports(r"pix_in_.*"), "west", max(keepout[3], core_y0 + 0.4 * core_height)
 spread(ports(r"sdr_out_.*"), "east", core_y0 + 0.25 * core_height, core_y0 + 0.85 * core_height)
 spread(ports(r"meta_out_.*"), "north", core_x0 + 0.30 * core_width, core_x0 + 0.75 * core_width)
 south = ports(r"scan_in.*") + ports(r"rst_n", r"clk", r"scan_en") + ports(r"scan_out.*")
-spread(south, "south", sram_row_east + halo + 2.0, core_x1 - 2.0)
+spread(south, "south", sram_row_east + MACRO_HALO_UM + 2.0, core_x1 - 2.0)
 
 unplaced = [bterm.getName() for bterm in block.getBTerms() if not bterm.getBPins()]
 if unplaced:
     raise SystemExit(f"ports without a pin: {' '.join(unplaced)}")
 
 # TAPS
-tcl(f"tapcell -distance {tap_distance} -tapcell_master {TAP_CELL} -endcap_master {TAP_CELL}")
+tcl(f"tapcell -distance {TAP_DISTANCE_UM} -tapcell_master {TAP_CELL} -endcap_master {TAP_CELL}")
 
 # POWER GRID
 tcl(f"source {env['PDN_TCL']}")

@@ -46,7 +46,8 @@ SYNTH_ENV = DESIGN=$(DESIGN) \
 
 # CONTENT STAMPS
 # A stage depends on a stamp that holds a hash of its inputs and settings. The stamp is rewritten only when
-# the hash changes, so a fresh checkout with new file dates reruns nothing while build/ is kept.
+# the hash changes, so a fresh checkout with new file dates reruns nothing while build/ is kept. A stamp
+# lists the previous stage's output as a prerequisite, so that it hashes that output once it is rebuilt.
 define stamp
 	@mkdir -p $(@D)
 	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.next
@@ -85,49 +86,53 @@ FLOORPLAN_ENV = DESIGN=$(DESIGN) \
 .PHONY: floorplan
 floorplan: $(HDRP_BUILD)/2_floorplan.odb
 
-$(HDRP_BUILD)/stamps/floorplan: FORCE
+$(HDRP_BUILD)/stamps/floorplan: $(HDRP_BUILD)/1_synth.v FORCE
 	$(call stamp,$(HDRP_BUILD)/1_synth.v flow/floorplan.py flow/pdn.tcl,$(FLOORPLAN_ENV))
 
-$(HDRP_BUILD)/2_floorplan.odb: $(HDRP_BUILD)/stamps/floorplan $(HDRP_BUILD)/1_synth.v
+$(HDRP_BUILD)/2_floorplan.odb: $(HDRP_BUILD)/stamps/floorplan
 	$(call logged,$(HDRP_BUILD)/logs/2_floorplan.log,$(FLOORPLAN_ENV) openroad -python -exit -threads $(FLOW_THREADS) flow/floorplan.py)
 	@grep -E "^(area|core|keep-out|region|pins|utilization|u_)" $(HDRP_BUILD)/logs/2_floorplan.log
 
 # SCAN FLOPS
 SCAN_SWAP_ENV = INPUT_DB=$(HDRP_BUILD)/2_floorplan.odb OUTPUT_DB=$(HDRP_BUILD)/2_scan.odb
 
-$(HDRP_BUILD)/stamps/scan_swap: FORCE
+$(HDRP_BUILD)/stamps/scan_swap: $(HDRP_BUILD)/2_floorplan.odb FORCE
 	$(call stamp,$(HDRP_BUILD)/2_floorplan.odb flow/scan_swap.py,$(SCAN_SWAP_ENV))
 
-$(HDRP_BUILD)/2_scan.odb: $(HDRP_BUILD)/stamps/scan_swap $(HDRP_BUILD)/2_floorplan.odb
+$(HDRP_BUILD)/2_scan.odb: $(HDRP_BUILD)/stamps/scan_swap
 	$(call logged,$(HDRP_BUILD)/logs/2_scan.log,$(SCAN_SWAP_ENV) openroad -python -exit -threads $(FLOW_THREADS) flow/scan_swap.py)
 	@grep -E "^swapped" $(HDRP_BUILD)/logs/2_scan.log
 
 # GLOBAL PLACEMENT
 PLACE_DENSITY := 0.60
+SIGNAL_LAYERS := M2-M7
+CLOCK_LAYERS  := M4-M7
 # SLVT is held back through placement and left to timing repair after the clock tree.
 STA_ENV = PLATFORM_DIR=$(PLATFORM_DIR) \
   SLOW_LIBS="$(SLOW_LIBS)" \
   SDC_FILE=constraints/func.sdc \
-  DONT_USE_CELLS="$(DONT_USE_CELLS) *_ASAP7_75t_SL"
+  DONT_USE_CELLS="$(DONT_USE_CELLS) *_ASAP7_75t_SL" \
+  SIGNAL_LAYERS=$(SIGNAL_LAYERS) \
+  CLOCK_LAYERS=$(CLOCK_LAYERS)
 GLOBAL_PLACE_ENV = $(STA_ENV) \
   INPUT_DB=$(HDRP_BUILD)/2_scan.odb \
   OUTPUT_DB=$(HDRP_BUILD)/3_1_global_place.odb \
   PLACE_DENSITY=$(PLACE_DENSITY)
 
-$(HDRP_BUILD)/stamps/global_place: FORCE
+$(HDRP_BUILD)/stamps/global_place: $(HDRP_BUILD)/2_scan.odb FORCE
 	$(call stamp,$(HDRP_BUILD)/2_scan.odb flow/load.tcl flow/global_place.tcl constraints/func.sdc,$(GLOBAL_PLACE_ENV))
 
-$(HDRP_BUILD)/3_1_global_place.odb: $(HDRP_BUILD)/stamps/global_place $(HDRP_BUILD)/2_scan.odb
+$(HDRP_BUILD)/3_1_global_place.odb: $(HDRP_BUILD)/stamps/global_place
 	$(call logged,$(HDRP_BUILD)/logs/3_1_global_place.log,$(GLOBAL_PLACE_ENV) openroad -exit -no_splash -threads $(FLOW_THREADS) flow/global_place.tcl)
 	@grep -E "^(tns|wns)" $(HDRP_BUILD)/logs/3_1_global_place.log
 
 # SCAN CHAINS
 SCAN_STITCH_ENV = INPUT_DB=$(HDRP_BUILD)/3_1_global_place.odb OUTPUT_DB=$(HDRP_BUILD)/3_2_scan_chains.odb
 
-$(HDRP_BUILD)/stamps/scan_stitch: FORCE
+$(HDRP_BUILD)/stamps/scan_stitch: $(HDRP_BUILD)/3_1_global_place.odb FORCE
 	$(call stamp,$(HDRP_BUILD)/3_1_global_place.odb flow/scan_stitch.py,$(SCAN_STITCH_ENV))
 
-$(HDRP_BUILD)/3_2_scan_chains.odb: $(HDRP_BUILD)/stamps/scan_stitch $(HDRP_BUILD)/3_1_global_place.odb
+$(HDRP_BUILD)/3_2_scan_chains.odb: $(HDRP_BUILD)/stamps/scan_stitch
 	$(call logged,$(HDRP_BUILD)/logs/3_2_scan_chains.log,$(SCAN_STITCH_ENV) openroad -python -exit -threads $(FLOW_THREADS) flow/scan_stitch.py)
 	@grep -E "^scan chains" $(HDRP_BUILD)/logs/3_2_scan_chains.log
 
@@ -140,13 +145,43 @@ PLACE_ENV = $(STA_ENV) \
 .PHONY: place
 place: $(HDRP_BUILD)/3_place.odb $(HDRP_BUILD)/reports/place.png
 
-$(HDRP_BUILD)/stamps/place: FORCE
+$(HDRP_BUILD)/stamps/place: $(HDRP_BUILD)/3_2_scan_chains.odb FORCE
 	$(call stamp,$(HDRP_BUILD)/3_2_scan_chains.odb flow/load.tcl flow/place.tcl constraints/func.sdc,$(PLACE_ENV))
 
-$(HDRP_BUILD)/3_place.odb: $(HDRP_BUILD)/stamps/place $(HDRP_BUILD)/3_2_scan_chains.odb
+$(HDRP_BUILD)/3_place.odb: $(HDRP_BUILD)/stamps/place
 	$(call logged,$(HDRP_BUILD)/logs/3_place.log,$(PLACE_ENV) openroad -exit -no_splash -threads $(FLOW_THREADS) flow/place.tcl)
 	@grep -E "^(tns|wns|worst slack|Design area)" $(HDRP_BUILD)/logs/3_place.log
 
 # LAYOUT PICTURE
 $(HDRP_BUILD)/reports/place.png: $(HDRP_BUILD)/3_place.odb flow/image.tcl
 	$(call logged,$(HDRP_BUILD)/logs/3_place_image.log,QT_QPA_PLATFORM=offscreen IMAGE_DB=$< IMAGE_FILE=$@ openroad -exit -no_splash flow/image.tcl)
+
+# CHECKS
+# ci-flow runs from RTL through global placement and fails on an unconstrained endpoint, a constraint
+# that matches nothing, an illegal macro or an unconnected supply pin.
+.PHONY: ci-flow check-floorplan check-floorplan-selftest
+ci-flow: $(HDRP_BUILD)/3_1_global_place.odb
+	$(call logged,$(HDRP_BUILD)/logs/ci_flow.log,$(STA_ENV) INPUT_DB=$< openroad -exit -no_splash -threads $(FLOW_THREADS) flow/check_flow.tcl)
+	@grep -E "^(PASS|FAIL|flow check)" $(HDRP_BUILD)/logs/ci_flow.log
+
+CHECK_FLOORPLAN = openroad -python -exit scripts/check_floorplan.py --routing-layers $(SIGNAL_LAYERS)
+
+# Fences are judged on the legal placement, since global placement leaves cells across their edges.
+check-floorplan: check-floorplan-selftest $(HDRP_BUILD)/2_floorplan.odb $(HDRP_BUILD)/3_place.odb
+	$(call logged,$(HDRP_BUILD)/logs/check_floorplan.log,$(CHECK_FLOORPLAN) --floorplan $(HDRP_BUILD)/2_floorplan.odb --placed $(HDRP_BUILD)/3_place.odb)
+	@grep -E "^(FAIL|NOTE|floorplan check)" $(HDRP_BUILD)/logs/check_floorplan.log
+
+# The check must fail on a copy of the design broken on purpose, once for every kind of fault.
+check-floorplan-selftest: $(HDRP_BUILD)/2_floorplan.odb $(HDRP_BUILD)/3_place.odb
+	@mkdir -p $(HDRP_BUILD)/broken
+	$(call logged,$(HDRP_BUILD)/logs/check_floorplan_break.log,FLOORPLAN_DB=$(HDRP_BUILD)/2_floorplan.odb \
+	  PLACED_DB=$(HDRP_BUILD)/3_place.odb BROKEN_FLOORPLAN_DB=$(HDRP_BUILD)/broken/floorplan.odb \
+	  BROKEN_PLACED_DB=$(HDRP_BUILD)/broken/placed.odb openroad -python -exit tests/cases/floorplan/break_design.py)
+	@if $(CHECK_FLOORPLAN) --floorplan $(HDRP_BUILD)/broken/floorplan.odb --placed $(HDRP_BUILD)/broken/placed.odb \
+	    > $(HDRP_BUILD)/logs/check_floorplan_broken.log 2>&1; then \
+	  echo "check_floorplan.py passed a broken design"; exit 1; fi
+	@while read -r fault; do \
+	  grep -q "^FAIL $$fault" $(HDRP_BUILD)/logs/check_floorplan_broken.log \
+	    || { echo "check_floorplan.py missed: $$fault"; exit 1; }; \
+	done < tests/cases/floorplan/expected_failures.txt
+	@echo "check_floorplan.py fails the broken design on all $$(wc -l < tests/cases/floorplan/expected_failures.txt) planted faults"

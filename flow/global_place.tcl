@@ -29,6 +29,8 @@ global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSIT
 foreach box $blockages {
   odb::dbBlockage_create $block {*}$box
 }
+# Timing-driven placement adds buffers of its own, which still need their supply pins.
+global_connect
 
 estimate_parasitics -placement
 report_tns

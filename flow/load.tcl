@@ -19,3 +19,7 @@ if {[regexp {\[WARNING [A-Z]+-[0-9]+\][^\n]*} $sdc_messages warning]} {
 # PARASITICS AND CELLS
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
+
+# ROUTING LAYERS
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) 0.25
