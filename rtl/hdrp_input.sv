@@ -396,8 +396,12 @@ module hdrp_input (
       if (config_address == 8'h07) begin
         cfg_saturation <= config_value[7:0];
       end
-      if (config_address[7:4] == 4'h1) begin
-        cfg_band_limit[16 * config_address[3:0] +: 16] <= config_value[15:0];
+      // Each band limit is written at a constant offset. Yosys writes a variable-offset store as a
+      // part-select with a negative base, which Verilator reads as zero for every band but band 0.
+      for (int b = 0; b < 16; b++) begin
+        if (config_address == 8'(16 + b)) begin
+          cfg_band_limit[16 * b +: 16] <= config_value[15:0];
+        end
       end
     end
   end
