@@ -3,7 +3,6 @@ DESIGN        := hdrp
 HDRP_BUILD    ?= build/hdrp
 RTL_FILES     ?= $(sort $(wildcard rtl/*.sv))
 FLOW_THREADS  := 4
-PYTHON        ?= python3
 
 PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
 LIB_DIR       := $(PLATFORM_DIR)/lib/NLDM
@@ -17,7 +16,6 @@ asap7_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz \
              $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib
 SRAM_LIB      := $(LIB_DIR)/fakeram_256x128.lib
 SLOW_LIBS     := $(call asap7_libs,LVT,SS) $(call asap7_libs,SLVT,SS) $(SRAM_LIB)
-FAST_LIBS     := $(call asap7_libs,LVT,FF) $(call asap7_libs,SLVT,FF) $(SRAM_LIB)
 
 TECH_LEF      := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS     := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
@@ -48,17 +46,20 @@ SYNTH_ENV = DESIGN=$(DESIGN) \
 # A stage depends on a stamp that holds a hash of its inputs and settings. The stamp is rewritten only when
 # the hash changes, so a fresh checkout with new file dates reruns nothing while build/ is kept. A stamp
 # lists the previous stage's output as a prerequisite, so that it hashes that output once it is rebuilt.
+TOOL_VERSIONS = $(shell yosys -V) $(shell openroad -version)
+
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.next
+	@{ sha256sum $(1); echo '$(2) $(TOOL_VERSIONS)'; } | sha256sum > $@.next
 	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "$@: inputs changed"; fi
 endef
 
-# A tool's whole output goes to the stage log, and its end is shown when it fails.
+# The command and the tool's whole output go to the stage log, and its end is shown when it fails.
 define logged
 	@mkdir -p $(HDRP_BUILD)/logs $(HDRP_BUILD)/reports
-	@echo "$(2) > $(1)"
-	@$(2) > $(1) 2>&1 || { tail -n 40 $(1); echo "failed: see $(1)"; exit 1; }
+	@echo "running $(notdir $(basename $(1))), log in $(1)"
+	@echo '$(2)' > $(1)
+	@$(2) >> $(1) 2>&1 || { tail -n 40 $(1); echo "failed: see $(1)"; exit 1; }
 endef
 
 .PHONY: synth FORCE
