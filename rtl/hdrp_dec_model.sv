@@ -138,29 +138,38 @@ module hdrp_dec_model #(
     return value[9:0];
   endfunction
 
-  // (C - 512) times a 4.8 factor. Offset binary turns into two's complement by inverting the top bit.
-  function automatic logic signed [21:0] scale_chroma(input logic [9:0] sample, input logic [11:0] factor);
-    logic signed [9:0]  centered;
-    logic signed [12:0] signed_factor;
+  // (C - 512) * q is split at bit 6 of the factor into two 10 x 6 products, and stage 5 adds the halves
+  // within its own sum. Offset binary turns into two's complement by inverting the top bit.
+  function automatic logic signed [15:0] scale_part(input logic [9:0] sample, input logic [5:0] part);
+    logic signed [9:0] centered;
+    logic signed [6:0] factor;
     centered = {~sample[9], sample[8:0]};
-    signed_factor = {1'b0, factor};
-    return centered * signed_factor;
+    factor = {1'b0, part};
+    return centered * factor;
   endfunction
 
   logic [9:0]         luma_rebuilt0;
   logic [9:0]         luma_rebuilt1;
-  logic signed [21:0] cb_product0;
-  logic signed [21:0] cr_product0;
-  logic signed [21:0] cb_product1;
-  logic signed [21:0] cr_product1;
+  logic signed [15:0] cb_high0;
+  logic signed [15:0] cb_low0;
+  logic signed [15:0] cr_high0;
+  logic signed [15:0] cr_low0;
+  logic signed [15:0] cb_high1;
+  logic signed [15:0] cb_low1;
+  logic signed [15:0] cr_high1;
+  logic signed [15:0] cr_low1;
 
   always_ff @(posedge clk) begin
     luma_rebuilt0 <= clamp_luma(inv_luma0);
     luma_rebuilt1 <= clamp_luma(inv_luma1);
-    cb_product0 <= scale_chroma(cb_sdr[3], inv_chroma0);
-    cr_product0 <= scale_chroma(cr_sdr[3], inv_chroma0);
-    cb_product1 <= scale_chroma(cb_sdr[3], inv_chroma1);
-    cr_product1 <= scale_chroma(cr_sdr[3], inv_chroma1);
+    cb_high0 <= scale_part(cb_sdr[3], inv_chroma0[11:6]);
+    cb_low0 <= scale_part(cb_sdr[3], inv_chroma0[5:0]);
+    cr_high0 <= scale_part(cr_sdr[3], inv_chroma0[11:6]);
+    cr_low0 <= scale_part(cr_sdr[3], inv_chroma0[5:0]);
+    cb_high1 <= scale_part(cb_sdr[3], inv_chroma1[11:6]);
+    cb_low1 <= scale_part(cb_sdr[3], inv_chroma1[5:0]);
+    cr_high1 <= scale_part(cr_sdr[3], inv_chroma1[11:6]);
+    cr_low1 <= scale_part(cr_sdr[3], inv_chroma1[5:0]);
   end
 
   // LUMA ERROR AND CHROMA REBUILD, STAGE 5
@@ -169,10 +178,10 @@ module hdrp_dec_model #(
   endfunction
 
   // 512 + rnd(product, 8) is taken as one sum with 512 * 2^8 + 2^7 added, then clamped.
-  function automatic logic [9:0] rebuild_chroma(input logic signed [21:0] product);
+  function automatic logic [9:0] rebuild_chroma(input logic signed [15:0] high, input logic signed [15:0] low);
     logic signed [21:0] total;
     logic signed [13:0] level;
-    total = product + 22'sd131200;
+    total = (22'(high) <<< 6) + 22'(low) + 22'sd131200;
     level = 14'(total >>> 8);
     if (level < 14'sd64) begin
       return 10'd64;
@@ -192,10 +201,10 @@ module hdrp_dec_model #(
   always_ff @(posedge clk) begin
     luma_error0 <= distance(luma_rebuilt0, y0[4]);
     luma_error1 <= distance(luma_rebuilt1, y1[4]);
-    cb_rebuilt0 <= rebuild_chroma(cb_product0);
-    cr_rebuilt0 <= rebuild_chroma(cr_product0);
-    cb_rebuilt1 <= rebuild_chroma(cb_product1);
-    cr_rebuilt1 <= rebuild_chroma(cr_product1);
+    cb_rebuilt0 <= rebuild_chroma(cb_high0, cb_low0);
+    cr_rebuilt0 <= rebuild_chroma(cr_high0, cr_low0);
+    cb_rebuilt1 <= rebuild_chroma(cb_high1, cb_low1);
+    cr_rebuilt1 <= rebuild_chroma(cr_high1, cr_low1);
   end
 
   // CHROMA ERROR, STAGE 6

@@ -152,38 +152,50 @@ module hdrp_fwd_map #(
   );
 
   // CHROMA PRODUCTS, CYCLE 5
+  // (C - 512) * s is split at bit 6 of the scale into two 10 x 6 products, and cycle 6 adds the halves
+  // within its own sum. A whole 10 x 12 product does not fit one cycle once placed.
   logic [9:0]         luma0;
   logic [9:0]         luma1;
-  logic signed [21:0] cb_even_product;
-  logic signed [21:0] cr_even_product;
-  logic signed [21:0] cb_odd_product;
-  logic signed [21:0] cr_odd_product;
+  logic signed [15:0] cb_even_high;
+  logic signed [15:0] cb_even_low;
+  logic signed [15:0] cr_even_high;
+  logic signed [15:0] cr_even_low;
+  logic signed [15:0] cb_odd_high;
+  logic signed [15:0] cb_odd_low;
+  logic signed [15:0] cr_odd_high;
+  logic signed [15:0] cr_odd_low;
 
-  // (C - 512) times a 1.11 scale. Offset binary turns into two's complement by inverting the top bit.
-  function automatic logic signed [21:0] scale_chroma(input logic [9:0] sample, input logic [11:0] scale);
-    logic signed [9:0]  centered;
-    logic signed [12:0] factor;
+  // Offset binary turns into two's complement by inverting the top bit.
+  function automatic logic signed [15:0] scale_part(input logic [9:0] sample, input logic [5:0] part);
+    logic signed [9:0] centered;
+    logic signed [6:0] factor;
     centered = {~sample[9], sample[8:0]};
-    factor = {1'b0, scale};
+    factor = {1'b0, part};
     return centered * factor;
   endfunction
 
   always_ff @(posedge clk) begin
     luma0 <= luma_round0;
     luma1 <= luma_round1;
-    cb_even_product <= scale_chroma(cb_even[4], scale_prev);
-    cr_even_product <= scale_chroma(cr_even[4], scale_prev);
-    cb_odd_product <= scale_chroma(cb_odd[4], scale_cur);
-    cr_odd_product <= scale_chroma(cr_odd[4], scale_cur);
+    cb_even_high <= scale_part(cb_even[4], scale_prev[11:6]);
+    cb_even_low <= scale_part(cb_even[4], scale_prev[5:0]);
+    cr_even_high <= scale_part(cr_even[4], scale_prev[11:6]);
+    cr_even_low <= scale_part(cr_even[4], scale_prev[5:0]);
+    cb_odd_high <= scale_part(cb_odd[4], scale_cur[11:6]);
+    cb_odd_low <= scale_part(cb_odd[4], scale_cur[5:0]);
+    cr_odd_high <= scale_part(cr_odd[4], scale_cur[11:6]);
+    cr_odd_low <= scale_part(cr_odd[4], scale_cur[5:0]);
   end
 
   // VERTICAL AVERAGE, CYCLE 6
   // 512 + rnd(sum, 12) is taken as one sum with 512 * 2^12 + 2^11 added, then clamped.
-  function automatic logic [9:0] average_chroma(input logic signed [21:0] even_product,
-                                                input logic signed [21:0] odd_product);
+  function automatic logic [9:0] average_chroma(input logic signed [15:0] even_high,
+                                                input logic signed [15:0] even_low,
+                                                input logic signed [15:0] odd_high,
+                                                input logic signed [15:0] odd_low);
     logic signed [23:0] total;
     logic signed [11:0] level;
-    total = 24'(even_product) + 24'(odd_product) + 24'sd2099200;
+    total = (24'(even_high) <<< 6) + 24'(even_low) + (24'(odd_high) <<< 6) + 24'(odd_low) + 24'sd2099200;
     level = 12'(total >>> 12);
     if (level < 12'sd64) begin
       return 10'd64;
@@ -201,8 +213,8 @@ module hdrp_fwd_map #(
   always_ff @(posedge clk) begin
     luma0_out <= luma0;
     luma1_out <= luma1;
-    cb_out <= odd[5] ? average_chroma(cb_even_product, cb_odd_product) : 10'd0;
-    cr_out <= odd[5] ? average_chroma(cr_even_product, cr_odd_product) : 10'd0;
+    cb_out <= odd[5] ? average_chroma(cb_even_high, cb_even_low, cb_odd_high, cb_odd_low) : 10'd0;
+    cr_out <= odd[5] ? average_chroma(cr_even_high, cr_even_low, cr_odd_high, cr_odd_low) : 10'd0;
   end
 
   // OUTPUTS
