@@ -1,8 +1,3 @@
-"""Holds the floorplan and the placed design to the specification's floorplan and scan targets.
-
-Run inside OpenROAD:
-    openroad -python -exit scripts/check_floorplan.py --floorplan FLOORPLAN.odb --placed PLACED.odb
-"""
 import argparse
 import fnmatch
 import re
@@ -286,7 +281,8 @@ def check_regions(design, placed):
                    if not (inst.isPlaced() and inside(rect(inst.getBBox()), outline))]
         report(bool(flops) and not outside, f"region {region_name} holds {unit} flops",
                f"{len(flops)} flops, {len(outside)} outside" + (f", first {outside[0]}" if outside else ""))
-        report(placed_region is not None, f"region {region_name} kept through placement", "")
+        report(placed_region is not None, f"region {region_name} kept through placement",
+               "present" if placed_region is not None else "missing")
 
     curve = design.block.findRegion("curve_file")
     stats = design.block.findRegion("histogram")
@@ -299,8 +295,9 @@ def check_regions(design, placed):
         report(centred, "curve file in the middle above the SRAM row",
                f"x {design.um(curve_box.xMin()):.1f} to {design.um(curve_box.xMax()):.1f} um, "
                f"bottom {design.um(curve_box.yMin()):.1f} um")
-        north_west = (stats_box.xMax() < design.core.xMax() - design.core.dx() / 2 + design.core.dx() / 4
-                      and stats_box.yMin() > design.core.yMin() + design.core.dy() / 2 - design.core.dy() / 4)
+        centre_x = (stats_box.xMin() + stats_box.xMax()) / 2
+        centre_y = (stats_box.yMin() + stats_box.yMax()) / 2
+        north_west = centre_x < design.core.xCenter() and centre_y > design.core.yCenter()
         report(north_west, "histogram in the north-west",
                f"({design.um(stats_box.xMin()):.1f}, {design.um(stats_box.yMin()):.1f}) to "
                f"({design.um(stats_box.xMax()):.1f}, {design.um(stats_box.yMax()):.1f}) um")
