@@ -137,8 +137,11 @@ sram_row_east = sram_boxes[-1][2]
 # ROWS
 # Rows stop a halo short of each SRAM and are left out of the keep-out. Pieces narrower than the
 # shortest useful row are dropped, so every remaining row holds taps at both ends.
-obstacles = [keepout] + [(x0 - MACRO_HALO_UM, y0 - MACRO_HALO_UM, x1 + MACRO_HALO_UM, y1 + MACRO_HALO_UM)
-                         for x0, y0, x1, y1 in sram_boxes]
+# Rows also keep one row height clear of the keep-out: a rail on its edge overlaps the M1 and M2
+# blockage, pdngen trims it, and the row above is left without that supply.
+keepout_rows = (keepout[0], keepout[1], keepout[2] + row_height, keepout[3] + row_height)
+obstacles = [keepout_rows] + [(x0 - MACRO_HALO_UM, y0 - MACRO_HALO_UM, x1 + MACRO_HALO_UM, y1 + MACRO_HALO_UM)
+                              for x0, y0, x1, y1 in sram_boxes]
 minimum_row = ROW_MIN_WIDTH_UM
 for row in list(block.getRows()):
     box = row.getBBox()

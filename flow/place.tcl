@@ -16,6 +16,8 @@ improve_placement
 optimize_mirroring
 check_placement -verbose
 global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
 
 # TIMING AT THE SLOW CORNER
 proc report_to {file args} {
