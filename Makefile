@@ -2,7 +2,7 @@
 PYTHON ?= python3
 export TMPDIR ?= /tmp
 
-.PHONY: all cases model-check test ci signoff
+.PHONY: all cases model-check test ci signoff power-sources
 
 all: place
 
@@ -18,3 +18,8 @@ test ci:
 	bash scripts/ci.sh
 
 include flow/flow.mk
+
+# SIGN-OFF FEED POINTS
+# Regenerated when the grid changes; the committed file is what sign-off reads.
+power-sources: build/hdrp/2_floorplan.odb
+	openroad -python -exit scripts/power_sources.py $< signoff/hdrp.sources.toml

@@ -1,4 +1,4 @@
-include = "signoff/hdrp.limits.toml"
+include = ["signoff/hdrp.limits.toml", "signoff/hdrp.sources.toml"]
 design = "design.json"
 patience = 4
 
