@@ -1,0 +1,29 @@
+====
+Runs
+====
+
+One row per run that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C) in mode ``func`` with 5% OCV derates and 27 ps setup uncertainty. Before the clock tree it is taken with ideal clocks and placement-estimated wires. Cell counts leave out taps and the four SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cells
+     - cell area (um2)
+   * - :doc:`place-1 <place-1>`
+     - ``a7e9bc6``
+     - detailed placement
+     - +2.2
+     - 0
+     - +31.4
+     - not routed
+     - not routed
+     - 56,743
+     - 7,405
