@@ -60,18 +60,19 @@ module hdrp_input (
   logic        pad_extra;       // one whole line of padding follows the current one
   logic        close_pending;   // frame closes when the padding ends
   logic        held;            // early start-of-frame beat waiting in the hold register
+  logic        hold_pending;    // early start-of-frame beat in the port register
   logic        config_pending;  // configuration beat in the port register
   logic [12:0] beat_line;
   logic [4:0]  credits;         // the beat in the port register is not yet taken off
   logic [39:0] port_data;
+  logic        port_last;
   logic [39:0] held_data;
   logic        held_last;
 
   // NEXT POSITION
-  // The position and line of the next beat come from registers only, so that no wide logic hangs on
-  // the input pins, which arrive late in the cycle. beat_index and beat_line take them at every edge,
-  // so between beats they already hold the next beat's place. Outside a frame the next beat can only
-  // open one.
+  // The position and line of the next beat come from registers only. beat_index and beat_line take
+  // them at every edge, so between beats they already hold the next beat's place. Outside a frame the
+  // next beat can only open one.
   logic [11:0] next_position;
   logic [12:0] next_line;
   logic        line_end;
@@ -100,7 +101,30 @@ module hdrp_input (
   assign spare = credits - 5'(beat_valid) + 5'(credit_return);
   assign available = credits != 5'(beat_valid);
 
-  // BEAT DECODE
+  // BEATS WITHOUT THE PORT
+  // Padding and the release of a held start of frame need a credit. An early start of frame pads a
+  // partly received line, then one more line if the count is odd, or closes the frame at once.
+  logic pad_beat;
+  logic release_beat;
+  logic pad_done;
+  logic idle_close;
+  logic take_allowed;
+  logic early_pad;
+  logic early_extra;
+  logic early_close;
+
+  assign pad_beat = pad & available;
+  assign release_beat = held & ~in_frame & (open | clear_stats) & available;
+  assign pad_done = pad_beat & line_end & ~pad_extra;
+  assign idle_close = pad_done & (frame_end | close_pending);
+  assign take_allowed = in_frame & ~drop_line;
+  assign early_pad = next_position != '0 || next_line[0];
+  assign early_extra = next_position != '0 && !next_line[0];
+  assign early_close = next_position == '0 && !next_line[0];
+
+  // PORT BEATS
+  // The late pins only choose among values that come from registers. A beat can only be accepted
+  // while the input is open, not padding and holding nothing, which keeps the choices short.
   logic accept;
   logic video;
   logic config_beat;
@@ -108,22 +132,23 @@ module hdrp_input (
   logic early_sof;
   logic drop;
   logic take;
-  logic pad_beat;
-  logic release_beat;
-  logic opening;
   logic enter;
+  logic close;
+  logic short_line;
+  logic long_line;
 
   assign accept = pix_in_tvalid & pix_in_tready;
   assign video = accept & ~pix_in_tuser[1];
   assign config_beat = accept & pix_in_tuser[1];
   assign open_frame = video & pix_in_tuser[0] & ~in_frame;
   assign early_sof = video & pix_in_tuser[0] & in_frame;
-  assign drop = video & ~pix_in_tuser[0] & (~in_frame | drop_line);
-  assign take = video & ~pix_in_tuser[0] & in_frame & ~drop_line;
-  assign pad_beat = pad & available;
-  assign release_beat = held & ~in_frame & (open | clear_stats) & available;
-  assign opening = open_frame | release_beat;
-  assign enter = take | opening | pad_beat;
+  assign drop = video & ~pix_in_tuser[0] & ~take_allowed;
+  assign take = video & ~pix_in_tuser[0] & take_allowed;
+  assign enter = take | open_frame | pad_beat | release_beat;
+
+  assign close = accept ? (early_sof & early_close) | (take & line_end & frame_end) : idle_close;
+  assign short_line = accept ? (open_frame | (take & ~line_end)) & pix_in_tlast : release_beat & held_last;
+  assign long_line = take & line_end & ~pix_in_tlast;
 
   // NEXT STATE
   logic open_next;
@@ -133,91 +158,43 @@ module hdrp_input (
   logic pad_extra_next;
   logic close_pending_next;
   logic held_next;
-  logic close;
-  logic short_line;
-  logic long_line;
 
   always_comb begin
-    open_next = open | clear_stats;
-    in_frame_next = in_frame;
-    drop_line_next = drop_line;
-    pad_next = pad;
-    pad_extra_next = pad_extra;
-    close_pending_next = close_pending;
-    held_next = held;
-    close = 1'b0;
-    short_line = 1'b0;
-    long_line = 1'b0;
-
-    // A start of frame opens it at line 0, from the port or from the hold register. Position 0 is never
-    // the end of a line, because a line has at least 32 beats.
-    if (opening) begin
-      in_frame_next = 1'b1;
-      held_next = 1'b0;
-      if (open_frame ? pix_in_tlast : held_last) begin
-        short_line = 1'b1;
-        pad_next = 1'b1;
-      end
-    end
-
-    if (take || pad_beat) begin
-      if (line_end) begin
-        if (take && !pix_in_tlast) begin
-          long_line = 1'b1;
-          drop_line_next = 1'b1;
-        end
-        if (pad_beat && pad_extra) begin
-          pad_extra_next = 1'b0;
-        end else begin
-          pad_next = 1'b0;
-          close = frame_end | close_pending;
-        end
-      end else if (take && pix_in_tlast) begin
-        short_line = 1'b1;
-        pad_next = 1'b1;
-      end
-    end
-
-    if (drop && in_frame && pix_in_tlast) begin
-      drop_line_next = 1'b0;
-    end
-
-    // An early start of frame pads a partly received line, then one more line if the count is odd.
-    if (early_sof) begin
-      held_next = 1'b1;
-      drop_line_next = 1'b0;
-      pad_next = next_position != '0 || next_line[0];
-      pad_extra_next = next_position != '0 && !next_line[0];
-      close_pending_next = 1'b1;
-      close = next_position == '0 && !next_line[0];
-    end
-
-    if (close) begin
-      open_next = 1'b0;
-      in_frame_next = 1'b0;
-      drop_line_next = 1'b0;
-      pad_next = 1'b0;
-      close_pending_next = 1'b0;
+    if (accept) begin
+      open_next = ~close;
+      in_frame_next = (in_frame | open_frame) & ~close;
+      drop_line_next = pix_in_tuser[1] ? drop_line
+                     : ~pix_in_tuser[0] & ~pix_in_tlast & (drop_line | (take_allowed & line_end & ~frame_end));
+      pad_next = early_sof ? early_pad : short_line;
+      pad_extra_next = early_sof & early_extra;
+      close_pending_next = early_sof & ~early_close;
+      held_next = early_sof;
+    end else begin
+      open_next = (open | clear_stats) & ~idle_close;
+      in_frame_next = (in_frame | release_beat) & ~idle_close;
+      drop_line_next = drop_line;
+      pad_next = (pad & ~pad_done) | short_line;
+      pad_extra_next = pad_extra & ~(pad_beat & line_end);
+      close_pending_next = close_pending & ~idle_close;
+      held_next = held & ~release_beat;
     end
   end
 
   // HANDSHAKE
   // tready is registered, so it looks one edge ahead: it falls with a beat that closes the frame,
-  // starts padding or is a configuration write, and it needs a credit left after this edge. It is
-  // written as a mux on the late pins, with every other term taken from registers. A beat can only be
-  // accepted while the input is open, not padding and holding nothing, and a dropped beat is counted
-  // as if it took a credit.
+  // starts padding or is a configuration write, and it needs a credit left after this edge. A dropped
+  // beat counts as if it took a credit.
   logic ready_idle;
   logic ready_sof;
   logic ready_last;
   logic ready_more;
   logic ready_next;
 
-  assign ready_idle = ~reset & open_next & ~pad_next & ~held_next
-                    & (pad_beat | release_beat ? spare > 5'd1 : spare != 5'd0);
+  assign ready_idle = ~reset & (open | clear_stats) & ~idle_close & ~((pad & ~pad_done) | (release_beat & held_last))
+                    & ~(held & ~release_beat) & (pad_beat | release_beat ? spare > 5'd1 : spare != 5'd0);
   assign ready_sof = spare > 5'd1 && !in_frame;
-  assign ready_last = spare > 5'd1 && (!in_frame || drop_line || (line_end && !frame_end));
-  assign ready_more = spare > 5'd1 && (!in_frame || drop_line || !(line_end && frame_end));
+  assign ready_last = spare > 5'd1 && (!take_allowed || (line_end && !frame_end));
+  assign ready_more = spare > 5'd1 && (!take_allowed || !(line_end && frame_end));
 
   always_comb begin
     if (!accept) begin
@@ -251,6 +228,7 @@ module hdrp_input (
       pad_extra <= 1'b0;
       close_pending <= 1'b0;
       held <= 1'b0;
+      hold_pending <= 1'b0;
       config_pending <= 1'b0;
       drop_q <= 1'b0;
       credits <= 5'd16;
@@ -266,6 +244,7 @@ module hdrp_input (
       pad_extra <= pad_extra_next;
       close_pending <= close_pending_next;
       held <= held_next;
+      hold_pending <= early_sof;
       config_pending <= config_beat;
       drop_q <= drop;
       credits <= spare;
@@ -281,19 +260,23 @@ module hdrp_input (
   end
 
   // PORT AND HOLD REGISTERS
+  // The port register loads whenever tready is high, so its enable comes from a register. An early
+  // start-of-frame beat moves to the hold register in the next cycle, while padding can already use
+  // the port register, because tready is then low.
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (pix_in_tready) begin
       port_data <= pix_in_tdata;
+      port_last <= pix_in_tlast;
     end else if (pad_beat) begin
       port_data <= PAD_BEAT;
     end else if (release_beat) begin
       port_data <= held_data;
     end
-    if (early_sof) begin
-      held_data <= pix_in_tdata;
-      held_last <= pix_in_tlast;
+    if (hold_pending) begin
+      held_data <= port_data;
+      held_last <= port_last;
     end
-    beat_sof <= opening;
+    beat_sof <= open_frame | release_beat;
     beat_eol <= line_end;
     beat_line <= next_line;
     beat_index <= next_position;
