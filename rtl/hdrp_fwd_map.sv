@@ -80,7 +80,7 @@ module hdrp_fwd_map #(
   assign curve_code[2] = prev_cosited;
   assign curve_code[3] = cosited;
 
-  // SAMPLE DELAY, CYCLES 2 TO 4
+  // SAMPLE DELAY
   logic [4:2][9:0] cb_even;
   logic [4:2][9:0] cr_even;
   logic [6:2][9:0] cb_odd;
