@@ -62,6 +62,8 @@ module hdrp_input (
   logic        held;            // early start-of-frame beat waiting in the hold register
   logic        hold_pending;    // early start-of-frame beat in the port register
   logic        config_pending;  // configuration beat in the port register
+  logic [12:0] config_width;
+  logic [12:0] config_height;
   logic [12:0] beat_line;
   logic [4:0]  credits;         // the beat in the port register is not yet taken off
   logic [39:0] port_data;
@@ -333,8 +335,6 @@ module hdrp_input (
 
   // CONFIGURATION REGISTERS
   logic        config_clock;
-  logic [12:0] config_width;
-  logic [12:0] config_height;
 
   hdrp_clock_gate u_config_gate (
     .clk       (clk),
