@@ -179,7 +179,7 @@ module hdrp #(
     .beat_eol      (beat_eol),
     .beat_odd      (beat_odd),
     .beat_index    (beat_index),
-    .frame_width   (frame_width),
+    .line_words    (frame_width[12:3]),
     .prev_pair_sum (prev_pair_sum),
     .prev_cb       (prev_cb),
     .prev_cr       (prev_cr)

@@ -13,7 +13,7 @@ module hdrp_line_buffer (
   input  logic        beat_eol,
   input  logic        beat_odd,
   input  logic [11:0] beat_index,
-  input  logic [12:0] frame_width,
+  input  logic [9:0]  line_words,    // WIDTH / 8
 
   // EVEN LINE'S BEAT AT THE CURRENT POSITION
   output logic [10:0] prev_pair_sum,
@@ -115,7 +115,7 @@ module hdrp_line_buffer (
     end else begin
       if (write_valid && !write_blocked && write_number == '0) begin
         fetch_active <= 1'b1;
-      end else if (fetch && fetch_number == frame_width[12:3] - 10'd1) begin
+      end else if (fetch && fetch_number == line_words - 10'd1) begin
         fetch_active <= 1'b0;
       end
       read_valid <= fetch;
