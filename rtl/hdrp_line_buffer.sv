@@ -149,7 +149,15 @@ module hdrp_line_buffer (
   // UNPACK
   logic [30:0] prev_beat;
 
-  assign prev_beat = current_word[31 * beat_index[1:0] +: 31];
+  always_comb begin
+    case (beat_index[1:0])
+      2'd0: prev_beat = current_word[30:0];
+      2'd1: prev_beat = current_word[61:31];
+      2'd2: prev_beat = current_word[92:62];
+      default: prev_beat = current_word[123:93];
+    endcase
+  end
+
   assign prev_pair_sum = prev_beat[10:0];
   assign prev_cb = prev_beat[20:11];
   assign prev_cr = prev_beat[30:21];
