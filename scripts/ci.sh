@@ -30,7 +30,7 @@ done
 
 # MODEL AND SIGN-OFF FUNCTION GROUP
 step model make model-check
-step signoff-function signoff run signoff/hdrp.toml --only lock,design,bench,mutants --out build/signoff/ci-function
+step signoff-function signoff run signoff/hdrp.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step flow make ci-flow

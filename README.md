@@ -34,7 +34,7 @@ The test command, run by CI on every landing:
 
     make test
 
-It runs the model's self-test, `signoff run signoff/hdrp.toml --only lock,design,bench,mutants`, the flow from RTL through global placement with its checks (`make ci-flow`), `signoff run --early` on the placed database, and the floorplan check (`make check-floorplan`). It needs Yosys with read_slang, OpenROAD, Verilator, Python 3 and the machine's `signoff` command, with OpenROAD-flow-scripts' ASAP7 platform at `$FLOW_HOME`.
+It runs the model's self-test, `signoff run signoff/hdrp.toml --only lock,design,bench,coverage,mutants`, the flow from RTL through global placement with its checks (`make ci-flow`), `signoff run --early` on the placed database, and the floorplan check (`make check-floorplan`). It needs Yosys with read_slang, OpenROAD, Verilator, Python 3 and the machine's `signoff` command, with OpenROAD-flow-scripts' ASAP7 platform at `$FLOW_HOME`.
 
 Other targets:
 
