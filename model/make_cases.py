@@ -203,6 +203,12 @@ def run_scene():
     stimulus.frame(edge)
     split = [[(100 + 30 * (c % 4), 200 + c, 900 - 20 * (c % 3), 800 - c) for c in range(32)] for _ in range(4)]
     stimulus.frame(split)
+
+    # bright frames grow the trim of band 15 as well, then a cut returns it
+    stimulus.setup(HEIGHT=2)
+    for number in range(3):
+        stimulus.frame(picture(rng, 64, 2, 930, spread=60, chroma=200, high=1023))
+    stimulus.frame(picture(rng, 64, 2, 700, spread=300, chroma=200, high=1023))
     return Run("scene", [Segment(stimulus)])
 
 
