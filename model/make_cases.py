@@ -6,7 +6,8 @@ import sys
 if __package__ in (None, ""):
     sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
-from model.hdrp_model import ADDRESS, PACKET_WORDS, Hdrp, clamp, entries_from_rtl, pack_pixels
+from model.hdrp_model import (ADDRESS, MASK32, PACKET_WORDS, REGISTERS, Config, Hdrp, clamp,
+                              entries_from_rtl, pack_pixels)
 
 GENERATOR = "model/make_cases.py"
 SETTINGS_MAGIC = 0x48445250
@@ -47,6 +48,13 @@ class Stimulus:
                 wait = first_idle if opening else (idle() if idle else 0)
                 self.video(pixels, start=start and opening,
                            last=position == len(line) - 1, idle=wait)
+
+    def held_config(self):
+        config = Config()
+        for tdata, tuser, _, _ in self.beats:
+            if tuser & 2:
+                config.write((tdata >> 32) & 0xFF, tdata & MASK32)
+        return config
 
     def model_beats(self):
         return [(tdata, tuser, tlast) for tdata, tuser, tlast, _ in self.beats]
@@ -160,6 +168,10 @@ def run_config():
                             ("SCENE_THRESHOLD", 1024), ("BAND_LIMIT3", 0x10000),
                             (0x08, 5), (0x0F, 5), (0x20, 5), (0xFF, 5)]:
         stimulus.config(register, value)
+
+    # address bit 6 set, with values that would be legal at the address without it
+    for address, value in [(0x40, 64), (0x46, 300), (0x50, 0), (0x57, 0), (0x7F, 5)]:
+        stimulus.config(address, value)
     stimulus.frame(picture(rng, 80, 6, 700))
 
     # a clean packet, then engine extremes
@@ -179,6 +191,16 @@ def run_config():
     stimulus.frame(picture(rng, 64, 2, 1000, spread=10, noise=12, high=1023, low=977))
     stimulus.setup(LO_THRESHOLD=0, HI_THRESHOLD=1023, SMOOTHING=256)
     stimulus.frame(picture(rng, 64, 2, 500, spread=300))
+
+    # Each write goes to a register's address with one bit flipped, at the value that register holds.
+    # One write a packet leaves CONFIG_ERROR as the packet's only flag.
+    held = stimulus.held_config()
+    for address, (name, _, _) in REGISTERS.items():
+        for bit in range(8):
+            alias = address ^ (1 << bit)
+            if alias not in REGISTERS:
+                stimulus.config(alias, held[name], last=True)
+                stimulus.frame(picture(rng, 64, 2, 300 + (alias & 0x3F) * 8, spread=200))
     return Run("config", [Segment(stimulus)], sdr_sink=(200, 0, 0, 0, 0x3003))
 
 
