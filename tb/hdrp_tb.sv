@@ -12,6 +12,9 @@ module hdrp_tb;
   localparam int QUIET_CYCLES = 100;
   localparam int MAX_ERRORS = 20;
   localparam int STUCK_CYCLES = 10000;      // longer than any load, blanking gap or planned stall
+  localparam int FIRST_SEGMENT_FIELD = 16;
+  localparam int SEGMENT_FIELDS = 10;
+  localparam int READY_RECOVERY = 4;        // edges of sdr_out_tready high before pix_in_tready must follow
 
   logic [63:0] input_words [DEPTH];        // idle, tlast, tuser, tdata
   logic [42:0] sdr_words [DEPTH];          // tlast, tuser, tdata
@@ -82,6 +85,7 @@ module hdrp_tb;
   int segments;
   int segment;
   int figures;
+  int steady;
   int in_base, sdr_base, meta_base, frame_base;
   int n_in, n_sdr, n_meta, n_frames;
   int reset_kind, reset_index, reset_delay, reset_cycles, min_sdr, min_meta;
@@ -110,10 +114,15 @@ module hdrp_tb;
   logic [42:0] sdr_held;
   logic [32:0] meta_held;
 
+  // input rate in a frame
+  logic in_frame;
+  logic loading;                           // a frame closed and no beat has been taken since
+  int   sdr_ready_edges;
+
   // figures
   longint frame_open_edge, frame_close_edge;
   int     frame_pixels;
-  logic   in_frame, awaiting_ready;
+  logic   awaiting_ready;
   longint figure_pixels, figure_cycles;
   longint load_cycles, luma_latency, chroma_latency;
   int     load_samples, latency_samples;
@@ -155,13 +164,13 @@ module hdrp_tb;
   task automatic load_segment(int number);
     int field;
     int offset;
-    offset = 15 + 10 * number;
+    offset = FIRST_SEGMENT_FIELD + SEGMENT_FIELDS * number;
     in_base = 0;
     sdr_base = 0;
     meta_base = 0;
     frame_base = 0;
     for (int earlier = 0; earlier < number; earlier++) begin
-      field = 15 + 10 * earlier;
+      field = FIRST_SEGMENT_FIELD + SEGMENT_FIELDS * earlier;
       in_base += setting(field);
       sdr_base += setting(field + 1);
       meta_base += setting(field + 2);
@@ -188,6 +197,7 @@ module hdrp_tb;
     if (reset_kind == 3)
       reset_at = cycle + longint'(reset_delay);
     in_frame = 1'b0;
+    loading = 1'b0;
     awaiting_ready = 1'b0;
     take_head = 0;
     take_tail = 0;
@@ -264,11 +274,9 @@ module hdrp_tb;
   endfunction
 
   task automatic open_frame();
-    if (figures != 0) begin
-      in_frame = 1'b1;
-      frame_open_edge = cycle;
-      frame_pixels = 2;
-    end
+    in_frame = 1'b1;
+    frame_open_edge = cycle;
+    frame_pixels = 2;
   endtask
 
   // CHECKS AT THE NEXT EDGE
@@ -363,6 +371,13 @@ module hdrp_tb;
       meta_count++;
     end
 
+    // a frame without padding takes a beat in every cycle once the SDR sink keeps up
+    sdr_ready_edges = sdr_out_tready ? sdr_ready_edges + 1 : 0;
+    if (steady != 0 && in_frame && !loading && !resetting && pix_in_tvalid && !pix_in_tready
+        && sdr_ready_edges >= READY_RECOVERY)
+      fail($sformatf("pix_in_tready low in a frame at input beat %0d, with sdr_out_tready high for %0d edges",
+                     in_count, sdr_ready_edges));
+
     // input, held off through each load and its packet
     if (pix_take && !power_up) begin
       if (meta_count - (meta_take ? 1 : 0) < PACKET_WORDS * (closed_frames + 1))
@@ -373,18 +388,20 @@ module hdrp_tb;
         if (in_frame)
           frame_pixels += 2;
       end
+      loading = 1'b0;
       if (closed_frames < n_frames) begin
         frame = frame_words[frame_base + closed_frames];
         if (in_count == int'(frame[63:32]))
           open_frame();
         if (in_count == int'(frame[31:0])) begin
           closed_frames++;
+          in_frame = 1'b0;
+          loading = 1'b1;
           if (figures != 0) begin
             figure_pixels += frame_pixels;
             figure_cycles += cycle - frame_open_edge + 1;
             frame_close_edge = cycle;
             awaiting_ready = 1'b1;
-            in_frame = 1'b0;
           end
           // an early start of frame closes one frame and opens the next
           if (closed_frames < n_frames && in_count == int'(frame_words[frame_base + closed_frames][63:32]))
@@ -434,6 +451,7 @@ module hdrp_tb;
     previous_low = 1'b1;
     sdr_long_left = 0;
     meta_long_left = 0;
+    sdr_ready_edges = 0;
     figure_pixels = 0;
     figure_cycles = 0;
     frame_pixels = 0;
@@ -468,13 +486,14 @@ module hdrp_tb;
     segments = setting(2);
     watchdog = longint'(setting(3));
     figures = setting(4);
+    steady = setting(15);
     if (segments < 1 || segments > MAX_SEGMENTS) begin
       fail($sformatf("%0d segments in %s/settings.hex", segments, case_dir));
       finish_run();
     end
     loaded = 0;
     for (int number = 0; number < segments; number++)
-      loaded += setting(15 + 10 * number);
+      loaded += setting(FIRST_SEGMENT_FIELD + SEGMENT_FIELDS * number);
     if (loaded > DEPTH) begin
       fail("case larger than the bench arrays");
       finish_run();
