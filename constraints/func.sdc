@@ -17,11 +17,23 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 
 # MODE
-# Functional mode holds the scan enable low, so the scan muxes and clock-gate test inputs stay out of the timed paths.
-set_case_analysis 0 [get_ports scan_en]
+# The flow's own timing repair sets scan_en_free, so that hold repair also sees the scan shift paths and
+# the clock gates with their test inputs open. Sign-off reads this file without it.
+if {[info exists ::scan_en_free] && $::scan_en_free} {
+  # scan_en is static in both modes, and its buffer chain to the scan flops takes about 2 ns, which the
+  # shift period allows. Its setup at the functional period is not a real path.
+  set_false_path -setup -from [get_ports scan_en]
+} else {
+  # Functional mode holds the scan enable low, so the scan muxes and clock-gate test inputs stay out of the timed paths.
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [all_inputs]
+# Timing views are written with port_drivers set to 0, because write_timing_model would count the
+# driving cell into every arc of the model.
+if {![info exists ::port_drivers] || $::port_drivers} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [all_inputs]
+}
 set_load 4 [all_inputs]
 set_load 4 [all_outputs]
 

@@ -21,7 +21,11 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 set_case_analysis 1 [get_ports scan_en]
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [all_inputs]
+# Timing views are written with port_drivers set to 0, because write_timing_model would count the
+# driving cell into every arc of the model.
+if {![info exists ::port_drivers] || $::port_drivers} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [all_inputs]
+}
 set_load 4 [all_inputs]
 set_load 4 [all_outputs]
 

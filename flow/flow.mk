@@ -186,3 +186,36 @@ check-floorplan-selftest: $(HDRP_BUILD)/2_floorplan.odb $(HDRP_BUILD)/3_place.od
 	    || { echo "check_floorplan.py missed: $$fault"; exit 1; }; \
 	done < tests/cases/floorplan/expected_failures.txt
 	@echo "check_floorplan.py fails the broken design on all $$(wc -l < tests/cases/floorplan/expected_failures.txt) planted faults"
+
+# CORNERS
+# From the clock tree on, repair and reports see the fast corner too, and SLVT cells are allowed where
+# timing needs them.
+FAST_LIBS     := $(call asap7_libs,LVT,FF) $(call asap7_libs,SLVT,FF) $(SRAM_LIB)
+SLVT_CELLS    := *_ASAP7_75t_SL
+ROUTE_THREADS := 8
+SETUP_MARGIN  := 5
+HOLD_MARGIN   := 10
+CORNER_ENV = $(STA_ENV) \
+  CORNERS="slow fast" \
+  FAST_LIBS="$(FAST_LIBS)" \
+  SLVT_CELLS="$(SLVT_CELLS)" \
+  SETUP_MARGIN=$(SETUP_MARGIN) \
+  HOLD_MARGIN=$(HOLD_MARGIN) \
+  REPORT_DIR=$(HDRP_BUILD)/reports
+
+# CLOCK TREE
+CLOCK_BUFFER := BUFx12_ASAP7_75t_L
+CTS_ENV = $(CORNER_ENV) \
+  CLOCK_BUFFER=$(CLOCK_BUFFER) \
+  INPUT_DB=$(HDRP_BUILD)/3_place.odb \
+  OUTPUT_DB=$(HDRP_BUILD)/4_cts.odb
+
+.PHONY: cts
+cts: $(HDRP_BUILD)/4_cts.odb
+
+$(HDRP_BUILD)/stamps/cts: $(HDRP_BUILD)/3_place.odb FORCE
+	$(call stamp,$(HDRP_BUILD)/3_place.odb flow/load.tcl flow/reports.tcl flow/cts.tcl constraints/func.sdc,$(CTS_ENV))
+
+$(HDRP_BUILD)/4_cts.odb: $(HDRP_BUILD)/stamps/cts
+	$(call logged,$(HDRP_BUILD)/logs/4_cts.log,$(CTS_ENV) openroad -exit -no_splash -threads $(FLOW_THREADS) flow/cts.tcl)
+	@grep -E "^cts|u_ram:" $(HDRP_BUILD)/logs/4_cts.log

@@ -1,0 +1,80 @@
+proc report_to {file args} {
+  utl::redirectFileBegin $::env(REPORT_DIR)/$file
+  uplevel 1 $args
+  utl::redirectFileEnd
+}
+
+# SLACK AT EACH CORNER
+# One line a corner goes to the log, and the worst paths to reports/STAGE_paths_CORNER.rpt.
+proc report_slack {stage} {
+  foreach scene [sta::scenes] {
+    set setup [expr {[sta::worst_slack_scene $scene max] * 1e12}]
+    set hold [expr {[sta::worst_slack_scene $scene min] * 1e12}]
+    set setup_tns [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}]
+    set hold_tns [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]
+    puts [format "%s %s: setup wns %.1f tns %.1f, hold wns %.1f tns %.1f ps" $stage $scene \
+      [expr {min($setup, 0)}] $setup_tns [expr {min($hold, 0)}] $hold_tns]
+    puts [format "%s %s: worst setup slack %.1f ps, worst hold slack %.1f ps" $stage $scene $setup $hold]
+    report_to ${stage}_paths_$scene.rpt report_checks -scenes $scene -path_delay min_max \
+      -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1
+  }
+}
+
+# CELLS AND THRESHOLD VOLTAGE
+# Taps, fill and decap cells are left out of the count.
+proc report_cells {stage} {
+  set cells 0
+  set slvt 0
+  set area 0.0
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isCore] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      continue
+    }
+    incr cells
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  puts [format "%s: %d cells, %.1f um2, %d SLVT (%.1f%%)" $stage $cells $area $slvt [expr {100.0 * $slvt / $cells}]]
+  report_design_area
+  report_to ${stage}_cells.rpt report_cell_usage -verbose
+  report_to ${stage}_electrical.rpt report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+proc report_stage {stage} {
+  report_slack $stage
+  report_cells $stage
+}
+
+# CLOCK TREE
+# Skew and latency at each corner. The spread is taken over the registers' clock pins, each at the midpoint
+# of its early and late arrival, which is how the port budgets measure the tree.
+proc report_clock_tree {stage} {
+  set arrivals [dict get [::clock_arrival::latencies] clk]
+  foreach scene [sta::scenes] {
+    report_to ${stage}_clock_$scene.rpt report_clock_skew -setup -scenes $scene -digits 1
+    utl::redirectFileAppendBegin $::env(REPORT_DIR)/${stage}_clock_$scene.rpt
+    report_clock_skew -hold -scenes $scene -digits 1
+    report_clock_latency -scenes $scene -digits 1
+    utl::redirectFileEnd
+    set registers {}
+    set srams {}
+    dict for {pin corners} $arrivals {
+      set latency [expr {[dict get $corners $scene] * 1e12}]
+      if {[string match fakeram* [get_name [[$pin instance] cell]]]} {
+        lappend srams [format %.1f $latency]
+      } else {
+        lappend registers $latency
+      }
+    }
+    set low [tcl::mathfunc::min {*}$registers]
+    set high [tcl::mathfunc::max {*}$registers]
+    puts [format "%s %s: clock latency at %d registers %.1f to %.1f ps (spread %.1f), mean %.1f ps; SRAMs %s ps" \
+      $stage $scene [llength $registers] $low $high [expr {$high - $low}] \
+      [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}] [join $srams {, }]]
+  }
+}
