@@ -18,6 +18,7 @@ test ci:
 	bash scripts/ci.sh
 
 include flow/flow.mk
+include checks.mk
 
 # SIGN-OFF FEED POINTS
 # Regenerated when the grid changes; the committed file is what sign-off reads.
