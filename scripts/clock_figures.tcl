@@ -105,4 +105,4 @@ puts [format "clock %s: insertion delay at %d registers min %.1f, mean %.1f, max
   $corner [llength $registers] $low $mean $high [expr {$high - $low}]]
 puts "clock $corner: SRAM clock latency [join $srams {, }] ps"
 puts "clock $corner: utilization $utilization%"
-puts "PASS clock $corner: clock tree present, $buffers buffers on the clk port"
+puts "PASS clock $corner: clock tree present, clk drives $buffers clock buffers and no register"

@@ -31,9 +31,13 @@ odb.write_db(db, os.path.join(broken, "scan_gate.odb"))
 print(f"scan_gate.odb: test input of {gate.getName()} tied low")
 
 # SCAN: CHAIN 5 CUT AT ITS FIRST FLOP
+# The port reaches the flop through the port buffer and any that repair added.
 db, block = read()
-flop = next(iterm.getInst() for iterm in block.findNet("scan_in_buffered_5").getITerms()
-            if iterm.getMTerm().getName() == "SI")
+loads = block.findBTerm("scan_in[5]").getNet().getITerms()
+while not any(iterm.getMTerm().getName() == "SI" for iterm in loads):
+    buffer = next(iterm.getInst() for iterm in loads if iterm.getInst().getMaster().getName().startswith("BUF"))
+    loads = buffer.findITerm("Y").getNet().getITerms()
+flop = next(iterm.getInst() for iterm in loads if iterm.getMTerm().getName() == "SI")
 flop.findITerm("SI").disconnect()
 flop.findITerm("SI").connect(tie_low(db, block))
 odb.write_db(db, os.path.join(broken, "scan_cut.odb"))
