@@ -2,6 +2,7 @@
 set ::scan_en_free 1
 source flow/load.tcl
 source flow/reports.tcl
+source flow/repair.tcl
 set block [ord::get_db_block]
 
 # CLOCK WIRES
@@ -82,6 +83,10 @@ foreach entry $srams {
   puts "[$sram getName]: clock from [$leaf getName] of [$best getName], [format %.1f [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]] um away"
 }
 
+# LEGALIZATION
+join_fences
+detailed_placement
+
 # TIMING REPAIR
 # Port budgets count from the registers' mean clock arrival, so the SDC is read again on the built tree.
 estimate_parasitics -placement
@@ -93,8 +98,10 @@ report_stage cts_before_repair
 unset_dont_use $::env(SLVT_CELLS)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -verbose
 repair_timing -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) -verbose
+repair_endpoint_hold $::env(HOLD_MARGIN) $::env(HOLD_BUFFER) -placement
 
 # DETAILED PLACEMENT
+join_fences
 detailed_placement
 check_placement -verbose
 global_connect

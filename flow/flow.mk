@@ -195,12 +195,14 @@ SLVT_CELLS    := *_ASAP7_75t_SL
 ROUTE_THREADS := 8
 SETUP_MARGIN  := 5
 HOLD_MARGIN   := 10
+HOLD_BUFFER   := BUFx2_ASAP7_75t_L
 CORNER_ENV = $(STA_ENV) \
   CORNERS="slow fast" \
   FAST_LIBS="$(FAST_LIBS)" \
   SLVT_CELLS="$(SLVT_CELLS)" \
   SETUP_MARGIN=$(SETUP_MARGIN) \
   HOLD_MARGIN=$(HOLD_MARGIN) \
+  HOLD_BUFFER=$(HOLD_BUFFER) \
   REPORT_DIR=$(HDRP_BUILD)/reports
 
 # CLOCK TREE
@@ -214,8 +216,25 @@ CTS_ENV = $(CORNER_ENV) \
 cts: $(HDRP_BUILD)/4_cts.odb
 
 $(HDRP_BUILD)/stamps/cts: $(HDRP_BUILD)/3_place.odb FORCE
-	$(call stamp,$(HDRP_BUILD)/3_place.odb flow/load.tcl flow/reports.tcl flow/cts.tcl constraints/func.sdc,$(CTS_ENV))
+	$(call stamp,$(HDRP_BUILD)/3_place.odb flow/load.tcl flow/reports.tcl flow/repair.tcl flow/cts.tcl constraints/func.sdc,$(CTS_ENV))
 
 $(HDRP_BUILD)/4_cts.odb: $(HDRP_BUILD)/stamps/cts
 	$(call logged,$(HDRP_BUILD)/logs/4_cts.log,$(CTS_ENV) openroad -exit -no_splash -threads $(FLOW_THREADS) flow/cts.tcl)
 	@grep -E "^cts|u_ram:" $(HDRP_BUILD)/logs/4_cts.log
+
+# GLOBAL ROUTE
+LAYER_ADJUSTMENTS := M2 0.45 M3 0.3 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+GRT_ENV = $(CORNER_ENV) \
+  LAYER_ADJUSTMENTS="$(LAYER_ADJUSTMENTS)" \
+  INPUT_DB=$(HDRP_BUILD)/4_cts.odb \
+  OUTPUT_DB=$(HDRP_BUILD)/5_1_grt.odb
+
+.PHONY: grt
+grt: $(HDRP_BUILD)/5_1_grt.odb
+
+$(HDRP_BUILD)/stamps/grt: $(HDRP_BUILD)/4_cts.odb FORCE
+	$(call stamp,$(HDRP_BUILD)/4_cts.odb flow/load.tcl flow/reports.tcl flow/repair.tcl flow/global_route.tcl constraints/func.sdc,$(GRT_ENV))
+
+$(HDRP_BUILD)/5_1_grt.odb: $(HDRP_BUILD)/stamps/grt
+	$(call logged,$(HDRP_BUILD)/logs/5_1_grt.log,$(GRT_ENV) openroad -exit -no_splash -threads $(FLOW_THREADS) flow/global_route.tcl)
+	@grep -E "^grt|overflow" $(HDRP_BUILD)/logs/5_1_grt.log

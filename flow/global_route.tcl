@@ -1,0 +1,47 @@
+set ::scan_en_free 1
+set ::clock_tree_built 1
+source flow/load.tcl
+source flow/reports.tcl
+source flow/repair.tcl
+unset_dont_use $::env(SLVT_CELLS)
+
+# LAYER ADJUSTMENTS
+# Lower layers carry the pin access and the M1 to M3 keep-out obstruction, so they get a larger share
+# of their tracks set aside, which eases detailed routing.
+foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# GLOBAL ROUTE
+pin_access
+global_route -congestion_report_file $::env(REPORT_DIR)/grt_congestion.rpt -verbose
+
+# TIMING ON ROUTED PARASITICS
+estimate_parasitics -global_routing
+read_constraints
+report_stage grt_before_repair
+
+# REPAIR
+# The resizer routes the nets that it changes by itself. Only the moves of each legalization, and the
+# endpoint buffers, are routed again here.
+repair_design
+join_fences
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -verbose
+repair_timing -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) -verbose
+global_route -start_incremental
+repair_endpoint_hold $::env(HOLD_MARGIN) $::env(HOLD_BUFFER) -placement
+join_fences
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/grt_congestion_repair.rpt
+check_placement -verbose
+global_connect
+
+estimate_parasitics -global_routing
+report_stage grt
+report_clock_tree grt
+write_db $::env(OUTPUT_DB)
