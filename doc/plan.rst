@@ -403,7 +403,7 @@ At the first synthesis of the N = 17 RTL (run place-1) the outline came out as f
    * - sum, over 0.52
      - 25,232
 
-A 1.3:1 rectangle of that area is 181.1 x 139.3 um. Snapped to the site width and the row height it is a core of 181.818 x 138.780 um, and with a 2.16 um margin for the pins a die of 186.138 x 143.100 um. The keep-out is then 28.62 um on a side, and the SRAM row takes 98 um of width from x = 32 um, which leaves 52 um of full-height core east of it for the output side.
+A 1.3:1 rectangle of that area is 181.1 x 139.3 um. Snapped to the site width and the row height it is a core of 181.818 x 138.780 um, and with a 2.16 um margin for the pins a die of 186.138 x 143.100 um. The keep-out is then 28.62 um on a side, and the SRAM row takes 98 um of width from x = 32 um, which leaves 54 um of full-height core east of it for the output side.
 
 * The keep-out for the chip's process monitor is a square at the south-west corner, one fifth of the die height on a side, with no rows, no cells and no M1 to M3 shapes.
 * The SRAMs stand upright (84 um tall, pins on the M4 side edge) in a row against the south edge, east of the keep-out, as two facing pairs. The left SRAM of each pair is mirrored, so that both pin edges face a shared channel where the pack and unpack registers sit. The row takes about 90 um of width.
