@@ -4,7 +4,7 @@ export TMPDIR ?= /tmp
 
 .PHONY: all cases model-check test ci signoff power-sources
 
-all: place
+all: handoff
 
 # REFERENCE MODEL AND CASES
 cases:
@@ -24,3 +24,11 @@ include checks.mk
 # Regenerated when the grid changes; the committed file is what sign-off reads.
 power-sources: build/hdrp/2_floorplan.odb
 	openroad -python -exit scripts/power_sources.py $< signoff/hdrp.sources.toml
+
+# FULL SIGN-OFF
+# Rebuilds every stage that changed, then runs the sign-off command and the project's own checks.
+SIGNOFF_CORES ?= 12
+
+signoff: handoff
+	signoff run signoff/hdrp.toml -j $(SIGNOFF_CORES)
+	$(MAKE) own-checks
