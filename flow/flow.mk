@@ -54,6 +54,9 @@ define stamp
 	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "$@: inputs changed"; fi
 endef
 
+# A stage that fails leaves no output behind, so that the next run does not take it as built.
+.DELETE_ON_ERROR:
+
 # The command and the tool's whole output go to the stage log, and its end is shown when it fails.
 define logged
 	@mkdir -p $(HDRP_BUILD)/logs $(HDRP_BUILD)/reports
@@ -220,7 +223,7 @@ $(HDRP_BUILD)/stamps/cts: $(HDRP_BUILD)/3_place.odb FORCE
 
 $(HDRP_BUILD)/4_cts.odb: $(HDRP_BUILD)/stamps/cts
 	$(call logged,$(HDRP_BUILD)/logs/4_cts.log,$(CTS_ENV) openroad -exit -no_splash -threads $(FLOW_THREADS) flow/cts.tcl)
-	@grep -E "^cts|u_ram:" $(HDRP_BUILD)/logs/4_cts.log
+	@grep -E "^(cts|fences|hold at)|u_ram:" $(HDRP_BUILD)/logs/4_cts.log | tee $(HDRP_BUILD)/reports/cts_summary.txt
 
 # GLOBAL ROUTE
 LAYER_ADJUSTMENTS := M2 0.45 M3 0.3 M4 0.25 M5 0.25 M6 0.25 M7 0.25
@@ -237,4 +240,114 @@ $(HDRP_BUILD)/stamps/grt: $(HDRP_BUILD)/4_cts.odb FORCE
 
 $(HDRP_BUILD)/5_1_grt.odb: $(HDRP_BUILD)/stamps/grt
 	$(call logged,$(HDRP_BUILD)/logs/5_1_grt.log,$(GRT_ENV) openroad -exit -no_splash -threads $(FLOW_THREADS) flow/global_route.tcl)
-	@grep -E "^grt|overflow" $(HDRP_BUILD)/logs/5_1_grt.log
+	@{ grep -A10 "GRT-0096" $(HDRP_BUILD)/logs/5_1_grt.log | head -11; grep -E "^(grt|fences|hold at)" $(HDRP_BUILD)/logs/5_1_grt.log; } \
+	  | tee $(HDRP_BUILD)/reports/grt_summary.txt
+
+# DETAILED ROUTE
+ROUTE_ENV = $(STA_ENV) \
+  INPUT_DB=$(HDRP_BUILD)/5_1_grt.odb \
+  OUTPUT_DB=$(HDRP_BUILD)/5_route.odb \
+  REPORT_DIR=$(HDRP_BUILD)/reports
+
+.PHONY: route
+route: $(HDRP_BUILD)/5_route.odb
+
+$(HDRP_BUILD)/stamps/route: $(HDRP_BUILD)/5_1_grt.odb FORCE
+	$(call stamp,$(HDRP_BUILD)/5_1_grt.odb flow/load.tcl flow/detail_route.tcl,$(ROUTE_ENV))
+
+$(HDRP_BUILD)/5_route.odb: $(HDRP_BUILD)/stamps/route
+	$(call logged,$(HDRP_BUILD)/logs/5_route.log,$(ROUTE_ENV) openroad -exit -no_splash -threads $(ROUTE_THREADS) flow/detail_route.tcl)
+	@grep -E "^detailed route|Number of violations" $(HDRP_BUILD)/logs/5_route.log | tee $(HDRP_BUILD)/reports/route_summary.txt
+
+# FILL AND FINAL DATABASE
+FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+FINAL_ENV = $(STA_ENV) \
+  FILL_CELLS="$(FILL_CELLS)" \
+  INPUT_DB=$(HDRP_BUILD)/5_route.odb \
+  OUTPUT_DB=$(HDRP_BUILD)/6_final.odb \
+  OUTPUT_DEF=$(HDRP_BUILD)/6_final.def \
+  OUTPUT_NETLIST=$(HDRP_BUILD)/6_final.v
+
+$(HDRP_BUILD)/stamps/final: $(HDRP_BUILD)/5_route.odb FORCE
+	$(call stamp,$(HDRP_BUILD)/5_route.odb flow/load.tcl flow/final.tcl,$(FINAL_ENV))
+
+$(HDRP_BUILD)/6_final.odb: $(HDRP_BUILD)/stamps/final
+	$(call logged,$(HDRP_BUILD)/logs/6_final.log,$(FINAL_ENV) openroad -exit -no_splash -threads $(FLOW_THREADS) flow/final.tcl)
+	@grep -E "^fill|Design area" $(HDRP_BUILD)/logs/6_final.log
+
+$(HDRP_BUILD)/6_final.def $(HDRP_BUILD)/6_final.v: $(HDRP_BUILD)/6_final.odb
+
+# GDS
+# The .lyt names its LEF files relative to the DEF's folder, or KLayout drops the vias with only a warning.
+# The SRAM has no layout in the platform, so it stays an empty cell, as in the stock flow.
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+KLAYOUT_TECH := $(HDRP_BUILD)/klayout.lyt
+
+$(KLAYOUT_TECH): $(PLATFORM_DIR)/KLayout/asap7.lyt
+	@mkdir -p $(@D)
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) --reference-dir $(HDRP_BUILD)
+
+$(HDRP_BUILD)/6_final.gds: $(HDRP_BUILD)/6_final.def $(KLAYOUT_TECH)
+	$(call logged,$(HDRP_BUILD)/logs/6_gds.log,env GDS_ALLOW_EMPTY="fakeram_256x128" klayout -zz \
+	  -rd design_name=$(DESIGN) -rd in_def=$(HDRP_BUILD)/6_final.def -rd in_files="$(CELL_GDS)" \
+	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(KLAYOUT_TECH) -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py)
+	@grep -E "ERROR|WARNING|All LEF|orphan" $(HDRP_BUILD)/logs/6_gds.log
+
+# EXTRACTION AND FINAL TIMING
+EXTRACT_ENV = $(STA_ENV) \
+  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+  INPUT_DB=$(HDRP_BUILD)/6_final.odb \
+  OUTPUT_SPEF=$(HDRP_BUILD)/6_final.spef
+
+$(HDRP_BUILD)/6_final.spef: $(HDRP_BUILD)/6_final.odb flow/extract.tcl
+	$(call logged,$(HDRP_BUILD)/logs/6_extract.log,$(EXTRACT_ENV) openroad -exit -no_splash -threads $(FLOW_THREADS) flow/extract.tcl)
+
+# One openroad session for each corner and mode.
+REPORT_ENV = $(STA_ENV) \
+  SLOW_LIBS="$(SLOW_LIBS)" \
+  FAST_LIBS="$(FAST_LIBS)" \
+  INPUT_DB=$(HDRP_BUILD)/6_final.odb \
+  SPEF_FILE=$(HDRP_BUILD)/6_final.spef \
+  REPORT_DIR=$(HDRP_BUILD)/reports
+FINAL_TIMING := $(foreach mode,func shift,$(foreach corner,slow fast,$(HDRP_BUILD)/reports/final_$(mode)_$(corner).txt))
+
+$(HDRP_BUILD)/reports/final_%.txt: $(HDRP_BUILD)/6_final.spef flow/final_report.tcl flow/reports.tcl constraints/func.sdc constraints/shift.sdc
+	$(call logged,$(HDRP_BUILD)/logs/6_report_$*.log,$(REPORT_ENV) MODE=$(word 1,$(subst _, ,$*)) \
+	  CORNERS=$(word 2,$(subst _, ,$*)) SDC_FILE=constraints/$(word 1,$(subst _, ,$*)).sdc \
+	  openroad -exit -no_splash -threads $(FLOW_THREADS) flow/final_report.tcl)
+	@grep -E "^final_" $(HDRP_BUILD)/logs/6_report_$*.log | tee $@
+
+$(HDRP_BUILD)/reports/final.png: $(HDRP_BUILD)/6_final.odb flow/image.tcl
+	$(call logged,$(HDRP_BUILD)/logs/6_final_image.log,QT_QPA_PLATFORM=offscreen IMAGE_DB=$< IMAGE_FILE=$@ openroad -exit -no_splash flow/image.tcl)
+
+.PHONY: final
+final: $(HDRP_BUILD)/6_final.odb $(HDRP_BUILD)/6_final.gds $(FINAL_TIMING) $(HDRP_BUILD)/reports/final.png
+
+# HAND-OFF VIEWS
+HANDOFF_DIR := $(HDRP_BUILD)/handoff
+HANDOFF_ENV = $(REPORT_ENV) SDC_FILE=constraints/func.sdc
+
+$(HANDOFF_DIR)/$(DESIGN)_slow.lib $(HANDOFF_DIR)/$(DESIGN).lef: $(HDRP_BUILD)/6_final.spef flow/handoff.tcl constraints/func.sdc
+	@mkdir -p $(HANDOFF_DIR)
+	$(call logged,$(HDRP_BUILD)/logs/handoff_slow.log,$(HANDOFF_ENV) CORNERS=slow \
+	  OUTPUT_LIB=$(HANDOFF_DIR)/$(DESIGN)_slow.lib OUTPUT_LEF=$(HANDOFF_DIR)/$(DESIGN).lef \
+	  openroad -exit -no_splash -threads $(FLOW_THREADS) flow/handoff.tcl)
+
+$(HANDOFF_DIR)/$(DESIGN)_fast.lib: $(HDRP_BUILD)/6_final.spef flow/handoff.tcl constraints/func.sdc
+	@mkdir -p $(HANDOFF_DIR)
+	$(call logged,$(HDRP_BUILD)/logs/handoff_fast.log,$(HANDOFF_ENV) CORNERS=fast \
+	  OUTPUT_LIB=$(HANDOFF_DIR)/$(DESIGN)_fast.lib openroad -exit -no_splash -threads $(FLOW_THREADS) flow/handoff.tcl)
+
+.PHONY: handoff
+handoff: final $(HANDOFF_DIR)/$(DESIGN)_slow.lib $(HANDOFF_DIR)/$(DESIGN)_fast.lib $(HANDOFF_DIR)/$(DESIGN).lef
+	cp $(HDRP_BUILD)/6_final.gds $(HANDOFF_DIR)/$(DESIGN).gds
+	cp $(HDRP_BUILD)/6_final.v $(HANDOFF_DIR)/$(DESIGN).v
+	cp $(HDRP_BUILD)/6_final.spef $(HANDOFF_DIR)/$(DESIGN)_slow.spef
+	cp $(HDRP_BUILD)/6_final.spef $(HANDOFF_DIR)/$(DESIGN)_fast.spef
+	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF_DIR)/
+	@ls -l $(HANDOFF_DIR)
+
+# The default goal builds every stage through the hand-off views.
+all: handoff

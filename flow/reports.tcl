@@ -21,26 +21,35 @@ proc report_slack {stage} {
 }
 
 # CELLS AND THRESHOLD VOLTAGE
-# Taps, fill and decap cells are left out of the count.
+# Taps, fill and decap cells are left out of the count. Utilization is that of cells, taps and SRAMs
+# over the core, so fill does not count.
 proc report_cells {stage} {
   set cells 0
   set slvt 0
   set area 0.0
+  set fixed_area 0.0
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![$master isCore] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+    set master_area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+      set fixed_area [expr {$fixed_area + $master_area}]
+      continue
+    }
+    if {![$master isCore] || [regexp {^(FILLER|DECAP)} [$master getName]]} {
       continue
     }
     incr cells
-    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set area [expr {$area + $master_area}]
     if {[string match *_ASAP7_75t_SL [$master getName]]} {
       incr slvt
     }
   }
-  puts [format "%s: %d cells, %.1f um2, %d SLVT (%.1f%%)" $stage $cells $area $slvt [expr {100.0 * $slvt / $cells}]]
-  report_design_area
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+  puts [format "%s: %d cells, %.1f um2, utilization %.1f%%, %d SLVT (%.1f%%)" $stage $cells $area \
+    [expr {100.0 * ($area + $fixed_area) / $core_area}] $slvt [expr {100.0 * $slvt / $cells}]]
   report_to ${stage}_cells.rpt report_cell_usage -verbose
   report_to ${stage}_electrical.rpt report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
