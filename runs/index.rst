@@ -27,3 +27,13 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - not routed
      - 56,743
      - 7,405
+   * - :doc:`route-1 <route-1>`
+     - ``4854143``
+     - sign-off (FAIL: rtl, electrical, record)
+     - +26.5
+     - 0
+     - +1.6 (FF)
+     - 0
+     - 0
+     - 61,339
+     - 7,878
