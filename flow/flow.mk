@@ -197,7 +197,7 @@ FAST_LIBS     := $(call asap7_libs,LVT,FF) $(call asap7_libs,SLVT,FF) $(SRAM_LIB
 SLVT_CELLS    := *_ASAP7_75t_SL
 ROUTE_THREADS := 8
 SETUP_MARGIN  := 5
-HOLD_MARGIN   := 10
+HOLD_MARGIN   := 20
 HOLD_BUFFER   := BUFx2_ASAP7_75t_L
 CORNER_ENV = $(STA_ENV) \
   CORNERS="slow fast" \
@@ -227,8 +227,12 @@ $(HDRP_BUILD)/4_cts.odb: $(HDRP_BUILD)/stamps/cts
 
 # GLOBAL ROUTE
 LAYER_ADJUSTMENTS := M2 0.45 M3 0.3 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+SLEW_MARGIN := 15
+CAP_MARGIN := 15
 GRT_ENV = $(CORNER_ENV) \
   LAYER_ADJUSTMENTS="$(LAYER_ADJUSTMENTS)" \
+  SLEW_MARGIN=$(SLEW_MARGIN) \
+  CAP_MARGIN=$(CAP_MARGIN) \
   INPUT_DB=$(HDRP_BUILD)/4_cts.odb \
   OUTPUT_DB=$(HDRP_BUILD)/5_1_grt.odb
 
@@ -317,7 +321,7 @@ $(HDRP_BUILD)/reports/final_%.txt: $(HDRP_BUILD)/6_final.spef flow/final_report.
 	$(call logged,$(HDRP_BUILD)/logs/6_report_$*.log,$(REPORT_ENV) MODE=$(word 1,$(subst _, ,$*)) \
 	  CORNERS=$(word 2,$(subst _, ,$*)) SDC_FILE=constraints/$(word 1,$(subst _, ,$*)).sdc \
 	  openroad -exit -no_splash -threads $(FLOW_THREADS) flow/final_report.tcl)
-	@grep -E "^final_" $(HDRP_BUILD)/logs/6_report_$*.log | tee $@
+	@grep -E "^final" $(HDRP_BUILD)/logs/6_report_$*.log | tee $@
 
 $(HDRP_BUILD)/reports/final.png: $(HDRP_BUILD)/6_final.odb flow/image.tcl
 	$(call logged,$(HDRP_BUILD)/logs/6_final_image.log,QT_QPA_PLATFORM=offscreen IMAGE_DB=$< IMAGE_FILE=$@ openroad -exit -no_splash flow/image.tcl)
@@ -329,7 +333,7 @@ final: $(HDRP_BUILD)/6_final.odb $(HDRP_BUILD)/6_final.gds $(FINAL_TIMING) $(HDR
 HANDOFF_DIR := $(HDRP_BUILD)/handoff
 HANDOFF_ENV = $(REPORT_ENV) SDC_FILE=constraints/func.sdc
 
-$(HANDOFF_DIR)/$(DESIGN)_slow.lib $(HANDOFF_DIR)/$(DESIGN).lef: $(HDRP_BUILD)/6_final.spef flow/handoff.tcl constraints/func.sdc
+$(HANDOFF_DIR)/$(DESIGN)_slow.lib $(HANDOFF_DIR)/$(DESIGN).lef &: $(HDRP_BUILD)/6_final.spef flow/handoff.tcl constraints/func.sdc
 	@mkdir -p $(HANDOFF_DIR)
 	$(call logged,$(HDRP_BUILD)/logs/handoff_slow.log,$(HANDOFF_ENV) CORNERS=slow \
 	  OUTPUT_LIB=$(HANDOFF_DIR)/$(DESIGN)_slow.lib OUTPUT_LEF=$(HANDOFF_DIR)/$(DESIGN).lef \

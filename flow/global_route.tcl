@@ -23,8 +23,9 @@ report_stage grt_before_repair
 
 # REPAIR
 # The resizer routes the nets that it changes by itself. Only the moves of each legalization, and the
-# endpoint buffers, are routed again here.
-repair_design
+# endpoint buffers, are routed again here. Slew and capacitance are repaired with a margin, because
+# detailed routing made some 45-load nets 12% slower than their global routes.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 join_fences
 global_route -start_incremental
 detailed_placement

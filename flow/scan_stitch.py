@@ -51,8 +51,7 @@ runs = [flops[len(flops) * k // chains:len(flops) * (k + 1) // chains] for k in 
 
 # STITCH
 # The chain shifts through QN, which carries the stored bit itself in both SDFH modes. Each scan_in
-# gets a port buffer here, since it drove nothing when the ports were buffered, and each scan_out keeps
-# the buffer that it got then.
+# gets a port buffer here, since it drove nothing when the ports were buffered.
 buffer_master = design.getDb().findMaster("BUFx2_ASAP7_75t_L")
 core = block.getCoreArea()
 
@@ -64,18 +63,22 @@ def driver_of(net):
     return None
 
 
-for port_in, port_out, run in zip(scan_in, scan_out, runs):
-    name = port_in.getName()
-    port_net = port_in.getNet() or odb.dbNet.create(block, name)
-    if port_in.getNet() is None:
-        port_in.connect(port_net)
-    buffer = odb.dbInst.create(block, buffer_master, f"scan_in_buffer_{port_bit(name)}")
-    net = odb.dbNet.create(block, f"scan_in_buffered_{port_bit(name)}")
-    buffer.findITerm("A").connect(port_net)
-    buffer.findITerm("Y").connect(net)
-    x, y = port_in.getBBox().xCenter(), port_in.getBBox().yCenter()
+def add_port_buffer(name, port, input_net, output_net):
+    buffer = odb.dbInst.create(block, buffer_master, name)
+    buffer.findITerm("A").connect(input_net)
+    buffer.findITerm("Y").connect(output_net)
+    x, y = port.getBBox().xCenter(), port.getBBox().yCenter()
     buffer.setLocation(min(max(x, core.xMin()), core.xMax()), min(max(y, core.yMin()), core.yMax()))
     buffer.setPlacementStatus("PLACED")
+
+
+for port_in, port_out, run in zip(scan_in, scan_out, runs):
+    bit = port_bit(port_in.getName())
+    port_net = port_in.getNet() or odb.dbNet.create(block, port_in.getName())
+    if port_in.getNet() is None:
+        port_in.connect(port_net)
+    net = odb.dbNet.create(block, f"scan_in_buffered_{bit}")
+    add_port_buffer(f"scan_in_buffer_{bit}", port_in, port_net, net)
 
     for flop in run:
         scan_input = flop.findITerm("SI")
@@ -83,13 +86,16 @@ for port_in, port_out, run in zip(scan_in, scan_out, runs):
         scan_input.connect(net)
         net = flop.findITerm("QN").getNet()
 
+    # A scan_out port whose tie cell drove it straight, with no buffer between, gets a buffer of its own.
     port_buffer = driver_of(port_out.getNet()) if port_out.getNet() else None
     if port_buffer is not None and port_buffer.getMaster().getName().startswith("BUF"):
         port_buffer.findITerm("A").disconnect()
         port_buffer.findITerm("A").connect(net)
     else:
         port_out.disconnect()
-        port_out.connect(net)
+        port_net = odb.dbNet.create(block, f"scan_out_port_{bit}")
+        port_out.connect(port_net)
+        add_port_buffer(f"scan_out_buffer_{bit}", port_out, net, port_net)
 
 # UNUSED TIES
 # scan_out was tied low in the RTL, so those tie cells now drive nothing and are removed.
