@@ -37,3 +37,13 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - 0
      - 61,339
      - 7,878
+   * - :doc:`route-2 <route-2>`
+     - ``4854143``
+     - sign-off (FAIL: rtl)
+     - +14.0
+     - 0
+     - +10.3 (FF)
+     - 0
+     - 0
+     - 66,116
+     - 8,229
