@@ -81,3 +81,21 @@ What is open
 ============
 
 The rtl check is unchanged, since neither the RTL nor synthesis changed. It stays in the open items with the diagnosis of route-1. The DRC deck ran on 57 of the die's 285 windows, as the command samples them. SLVT is 0.1% of cells. The SRAM's timing and power rest on its single typical model, so figures on paths through it are estimates.
+
+Own checks
+==========
+
+``make own-checks`` on the same database (``CHECK_DB`` set to the copy that sign-off read) passed, after its self-test failed every planted fault:
+
+.. code-block:: text
+
+   PASS shift: all 16 chains of build/snap2/6_final.odb
+   chain 15: 995 bits out as shifted in after 465 flops
+   PASS reset: no unknown control output from the third edge of reset on, packet 0 sent, input opened
+   LVT     66041  99.9%
+   SLVT       75   0.1%
+   PASS vt: SLVT is 0.1% of cells, at most 32%
+   clock slow: insertion delay at 7425 registers min 294.5, mean 316.1, max 351.6 ps, spread 57.1 ps
+   clock fast: insertion delay at 7425 registers min 178.6, mean 194.3, max 219.3 ps, spread 40.7 ps
+
+The scan check is a zero-delay simulation, so it shows connectivity and inversion, and the shift mode's timing comes from sign-off.
