@@ -10,8 +10,8 @@ set block [ord::get_db_block]
 set_wire_rc -clock -layer M5
 
 # SRAM CLOCK PINS
-# The tree builder puts macros on a tree of their own, which clocked the SRAMs about 150 ps ahead of their
-# registers. Their clock pins are taken off the net here and joined to the register tree afterwards.
+# The tree builder gives macros a tree of their own, which it does not balance against the registers.
+# The SRAM clock pins are taken off the net here and joined to the register tree afterwards.
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

@@ -1,4 +1,3 @@
-# One session for each corner and mode, on the extracted parasitics, as sign-off times the block.
 set ::clock_tree_built 1
 source flow/load.tcl
 source flow/reports.tcl

@@ -330,6 +330,9 @@ $(HDRP_BUILD)/reports/final.png: $(HDRP_BUILD)/6_final.odb flow/image.tcl
 final: $(HDRP_BUILD)/6_final.odb $(HDRP_BUILD)/6_final.gds $(FINAL_TIMING) $(HDRP_BUILD)/reports/final.png
 
 # HAND-OFF VIEWS
+# Each timing view is written in a session that loads its own corner alone, so that no delay of the
+# other corner enters it. The SDC is read without its port drivers, which write_timing_model would
+# otherwise count into every arc.
 HANDOFF_DIR := $(HDRP_BUILD)/handoff
 HANDOFF_ENV = $(REPORT_ENV) SDC_FILE=constraints/func.sdc
 

@@ -24,7 +24,7 @@ report_stage grt_before_repair
 # REPAIR
 # The resizer routes the nets that it changes by itself. Only the moves of each legalization, and the
 # endpoint buffers, are routed again here. Slew and capacitance are repaired with a margin, because
-# detailed routing made some 45-load nets 12% slower than their global routes.
+# without it some loads of 45-pin nets ended up to 12% over the slew limit after detailed routing.
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 join_fences
 global_route -start_incremental
