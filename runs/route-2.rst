@@ -99,3 +99,12 @@ Own checks
    clock fast: insertion delay at 7425 registers min 178.6, mean 194.3, max 219.3 ps, spread 40.7 ps
 
 The scan check is a zero-delay simulation, so it shows connectivity and inversion, and the shift mode's timing comes from sign-off.
+
+The floorplan check also ran on the routed database (``scripts/check_floorplan.py --placed build/snap2/6_final.odb``), once its loop over routed wires was mended, since it had stopped with an AttributeError on the first routed net:
+
+.. code-block:: text
+
+   PASS keep-out M1-M3 shapes: 0 inside
+   PASS region curve_file size: 2.5% of the core
+   PASS region histogram size: 9.9% of the core
+   floorplan check: 0 failed

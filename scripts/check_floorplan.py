@@ -135,12 +135,15 @@ def check_keepout(design, placed):
                         shapes.append(f"{net.getName()} {layer_name}")
             wire = net.getWire()
             if wire is not None:
-                shapes_of_wire = odb.dbWireShapeItr()
-                shapes_of_wire.begin(wire)
-                shape = odb.dbShape()
-                while shapes_of_wire.next(shape):
-                    if not shape.isVia() and shape.getTechLayer() == layer and overlaps(rect(shape), keepout):
-                        shapes.append(f"{net.getName()} {layer_name}")
+                paths = odb.dbWirePathItr()
+                paths.begin(wire)
+                path = odb.dbWirePath()
+                segment = odb.dbWirePathShape()
+                while paths.getNextPath(path):
+                    while paths.getNextShape(segment):
+                        shape = segment.shape
+                        if not shape.isVia() and shape.getTechLayer() == layer and overlaps(rect(shape), keepout):
+                            shapes.append(f"{net.getName()} {layer_name}")
         for bterm in placed.block.getBTerms():
             for bpin in bterm.getBPins():
                 for box in bpin.getBoxes():

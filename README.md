@@ -27,8 +27,8 @@ Figures are from the sign-off run of route-2 unless the source says otherwise. S
 | Vt mix | SLVT at most 32% of cells | 0.1% | route-2, `make check-vt` |
 | outline | 1.3:1 from 52% utilization | 185.9 x 142.6 um die, 55.6% after repair | route-2 |
 | clock tree | | latency 316 ps (SS) and 194 ps (FF), skew 57 ps (SS) | route-2 |
-| keep-out | south-west square, one fifth of the height | no cells, rows or M1-M3 shapes | `make check-floorplan` |
-| register-file regions | each at most a fifth of the core | curve file 2.5%, histogram 9.9% | `make check-floorplan` |
+| keep-out | south-west square, one fifth of the height | no cells, rows or M1-M3 shapes, routed wires included | route-2, `scripts/check_floorplan.py` |
+| register-file regions | each at most a fifth of the core | curve file 2.5%, histogram 9.9% | route-2, `scripts/check_floorplan.py` |
 | pin edges | pixel west, SDR east, metadata north | as specified | `make check-floorplan` |
 | routing layers | M1 to M7 | nothing above M7, 0 router violations | route-2 |
 | static IR drop | at most 3% per rail | 0.81% VDD, 1.07% VSS (SRAM macro power included) | route-2 |
