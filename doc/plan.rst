@@ -293,7 +293,7 @@ The engine holds one radix-4 divider (two quotient bits a cycle) and one multipl
      - 1319
      - 2439
 
-Every legal N fits the requirement of 4,000 cycles with at least 1,500 to spare, so the RTL may take up to 60% more than this plan at N = 65 and still meet it. A radix-2 divider alone would take about 4,100 cycles at N = 65.
+The RTL's schedule takes 175 + 25N cycles, below the plan at every N, and the bench's workload run measures 600 at the built N = 17. Every legal N fits the requirement of 4,000 cycles with at least 1,500 to spare, so the RTL may take up to 60% more than this plan at N = 65 and still meet it. A radix-2 divider alone would take about 4,100 cycles at N = 65.
 
 Frame timing
 ============
