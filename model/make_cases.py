@@ -26,9 +26,22 @@ class Stimulus:
 
     def __init__(self):
         self.beats = []
+        self.block = None                    # first stored beat, beats, times offered
 
     def __len__(self):
-        return len(self.beats)
+        return len(self.beats) + (self.block[1] * (self.block[2] - 1) if self.block else 0)
+
+    def repeat(self, first, times):
+        """Offers the stored beats from first to the end so far as one block, times over."""
+        if self.block:
+            raise ValueError("one repeated block per stimulus")
+        self.block = (first, len(self.beats) - first, times)
+
+    def offered(self):
+        if not self.block:
+            return self.beats
+        first, length, times = self.block
+        return self.beats[:first] + self.beats[first:first + length] * times + self.beats[first + length:]
 
     def config(self, register, value, last=False, idle=0, both=False):
         address = ADDRESS[register] if isinstance(register, str) else register
@@ -58,7 +71,7 @@ class Stimulus:
         return config
 
     def model_beats(self):
-        return [(tdata, tuser, tlast) for tdata, tuser, tlast, _ in self.beats]
+        return [(tdata, tuser, tlast) for tdata, tuser, tlast, _ in self.offered()]
 
 
 # PICTURES
@@ -256,6 +269,17 @@ def run_fullline():
     stimulus = Stimulus()
     stimulus.setup(WIDTH=7680, HEIGHT=2)
     stimulus.frame(noise_picture(rng, 7680, 2))
+
+    # A bright frame sets lo_s to 959 through a scene cut, so that the dark frame after it rebuilds
+    # code 64 as 940. With full-scale chroma that flips between the lines of each pair, every beat
+    # adds about 2,770 to band 1, which passes 2^31 after 202 lines.
+    stimulus.frame(flat_picture(7680, 2, 1000))
+    stimulus.setup(HEIGHT=210)
+    dark = [[(64, 1023 * (row % 2), 64, 1023 * (row % 2))] * 3840 for row in range(4)]
+    stimulus.frame(dark[:2])
+    first = len(stimulus)
+    stimulus.frame(dark[2:], start=False)
+    stimulus.repeat(first, 104)
     return Run("fullline", [Segment(stimulus)])
 
 
@@ -275,9 +299,11 @@ def run_malformed():
             if last_at is not None and position == last_at:
                 break
 
-    # missing start of frame
+    # missing start of frame, one beat offered often enough to carry DROPPED past bit 21
     for number in range(10):
         stimulus.video((400, 512, 400, 512), last=number % 4 == 3)
+        if number == 4:
+            stimulus.repeat(len(stimulus) - 1, (1 << 21) + 100)
 
     # short lines, the last one a single beat
     frame = lines(300)
@@ -356,7 +382,17 @@ def run_malformed():
     put(frame[0], start=True)
     for line in frame[1:]:
         put(line)
-    return Run("malformed", [Segment(stimulus)])
+
+    # A single-beat first line is padded with pix_in_tready low, and a reset of one edge lands as the
+    # padded beat 3 enters. The line buffer's word 0 is then complete in the cycle that its reset acts,
+    # and the next segment's first odd line must not see it.
+    cut_short = Stimulus()
+    cut_short.setup(WIDTH=64, HEIGHT=4)
+    opening = len(cut_short)
+    for line_number, line in enumerate(picture(random.Random(717), 64, 4, 560, chroma=300)):
+        for position, pixels in enumerate(line[:1] if line_number == 0 else line):
+            cut_short.video(pixels, start=line_number == 0, last=line_number == 0 or position == len(line) - 1)
+    return Run("malformed", [Segment(cut_short, (AFTER_INPUT, opening, 2, 1)), Segment(stimulus)])
 
 
 def run_reset_frame():
@@ -503,12 +539,29 @@ def minimum_counts(model, segment):
 
 
 def cycle_budget(stimulus, model, run):
-    beats = len(stimulus) + sum(idle for _, _, _, idle in stimulus.beats)
+    beats = len(stimulus) + sum(idle for _, _, _, idle in stimulus.offered())
     loads = len(model.frames) + 1
     work = beats + len(model.sdr) + len(model.meta) + model.padded + 4200 * loads
     stalls = 1 + max(run.sdr_sink[0], run.meta_sink[0]) / 64
     held = run.meta_hold[1] * loads
     return int(work * stalls * 2) + held + 20000
+
+
+def stored_block(stimulus, model):
+    """SDR beats of the repeated block, checked to be the same on every pass."""
+    first, length, times = stimulus.block
+    if any(tuser & 1 for _, tuser, _, _ in stimulus.beats[first:first + length]):
+        raise ValueError("a repeated block must not open a frame")
+    sdr_first = model.progress[first - 1][0] if first else 0
+    sdr_length = model.progress[first + length - 1][0] - sdr_first
+    block = model.sdr[sdr_first:sdr_first + sdr_length]
+    for number in range(1, times):
+        start = sdr_first + number * sdr_length
+        if model.sdr[start:start + sdr_length] != block:
+            raise ValueError(f"pass {number} of the repeated block gives other SDR beats")
+    if model.progress[first + times * length - 1][0] != sdr_first + times * sdr_length:
+        raise ValueError("the repeated block's SDR beats do not line up with its input")
+    return sdr_first, sdr_length
 
 
 def write_run(run, entries, root):
@@ -522,7 +575,8 @@ def write_run(run, entries, root):
     inputs, sdr, meta, frames, fields = [], [], [], [], []
     budget = 0
     padded = 0
-    for segment in run.segments:
+    block_fields = [0] * 6
+    for number, segment in enumerate(run.segments):
         model = Hdrp(entries).run(segment.stimulus.model_beats())
         closed = [frame for frame in model.frames if frame.close_index is not None]
         kind, index, delay, cycles = segment.reset
@@ -536,7 +590,15 @@ def write_run(run, entries, root):
             if idle >= 1 << 16:
                 raise ValueError(f"{run.name}: idle count {idle} does not fit 16 bits")
             inputs.append(f"{(idle << 48) | (tlast << 42) | (tuser << 40) | tdata:016x}")
-        sdr += [f"{(tlast << 42) | (tuser << 40) | tdata:011x}" for tdata, tuser, tlast in model.sdr]
+        stored_sdr = model.sdr
+        if segment.stimulus.block:
+            if any(block_fields):
+                raise ValueError(f"{run.name}: one repeated block per run")
+            first, length, times = segment.stimulus.block
+            sdr_first, sdr_length = stored_block(segment.stimulus, model)
+            block_fields = [number, first, length, times, sdr_first, sdr_length]
+            stored_sdr = model.sdr[:sdr_first + sdr_length] + model.sdr[sdr_first + times * sdr_length:]
+        sdr += [f"{(tlast << 42) | (tuser << 40) | tdata:011x}" for tdata, tuser, tlast in stored_sdr]
         meta += [f"{(tuser << 33) | (tlast << 32) | word:09x}" for word, tuser, tlast in model.meta]
         frames += [f"{(frame.open_index << 32) | frame.close_index:016x}" for frame in closed]
         fields += [(len(segment.stimulus), "input beats"), (len(model.sdr), "SDR beats"),
@@ -562,6 +624,9 @@ def write_run(run, entries, root):
     header.append((int(padded == 0), "steady input, no padded beat"))
     fields += [(0, "unused segment field")] * (SEGMENT_FIELDS * (MAX_SEGMENTS - len(run.segments)))
     fields += [(run.meta_hold[0], "metadata hold at packet word"), (run.meta_hold[1], "metadata hold cycles")]
+    fields += list(zip(block_fields, ("repeated block segment", "repeated block first input beat",
+                                      "repeated block input beats", "repeated block times offered",
+                                      "repeated block first SDR beat", "repeated block SDR beats")))
     settings = [f"{value:08x} // {label}" for value, label in header + fields]
 
     for name, lines in (("input", inputs), ("sdr", sdr), ("meta", meta), ("frames", frames),

@@ -17,6 +17,7 @@ module hdrp_tb;
   localparam int READY_RECOVERY = 4;        // edges of sdr_out_tready high before pix_in_tready must follow
   localparam int HOLD_WORD_FIELD = 56;
   localparam int HOLD_CYCLES_FIELD = 57;
+  localparam int BLOCK_FIELD = 58;
 
   logic [63:0] input_words [DEPTH];        // idle, tlast, tuser, tdata
   logic [42:0] sdr_words [DEPTH];          // tlast, tuser, tdata
@@ -103,6 +104,11 @@ module hdrp_tb;
   int          hold_left;
   int          held_packet;
 
+  // repeated block of input beats, and the SDR beats it gives
+  int          block_segment;
+  int          block_first, block_beats, block_times;
+  int          block_sdr_first, block_sdr_beats;
+
   // metadata sink that is never reset and sees only the port
   int          sink_words;                 // words of the packet in progress
   logic        sink_reset;                 // the block was reset with a packet in progress
@@ -144,6 +150,23 @@ module hdrp_tb;
     return int'(settings[index]);
   endfunction
 
+  // REPEATED BLOCK
+  function automatic int stored_index(int number, int index, int first, int beats);
+    if (number != block_segment || beats == 0 || index < first)
+      return index;
+    if (index < first + beats * block_times)
+      return first + (index - first) % beats;
+    return index - beats * (block_times - 1);
+  endfunction
+
+  function automatic int input_index(int number, int index);
+    return stored_index(number, index, block_first, block_beats);
+  endfunction
+
+  function automatic int sdr_index(int number, int index);
+    return stored_index(number, index, block_sdr_first, block_sdr_beats);
+  endfunction
+
   function automatic logic [31:0] xorshift(logic [31:0] value);
     value ^= value << 13;
     value ^= value >> 17;
@@ -182,8 +205,8 @@ module hdrp_tb;
     frame_base = 0;
     for (int earlier = 0; earlier < number; earlier++) begin
       field = FIRST_SEGMENT_FIELD + SEGMENT_FIELDS * earlier;
-      in_base += setting(field);
-      sdr_base += setting(field + 1);
+      in_base += input_index(earlier, setting(field));
+      sdr_base += sdr_index(earlier, setting(field + 1));
       meta_base += setting(field + 2);
       frame_base += setting(field + 3);
     end
@@ -202,7 +225,7 @@ module hdrp_tb;
     sdr_count = 0;
     meta_count = 0;
     closed_frames = 0;
-    idle_left = n_in > 0 ? int'(input_words[in_base][63:48]) : 0;
+    idle_left = n_in > 0 ? int'(input_words[in_base + input_index(number, 0)][63:48]) : 0;
     armed = reset_kind != 0;
     reset_at = 64'h7FFF_FFFF_FFFF_FFFF;
     if (reset_kind == 3)
@@ -253,7 +276,7 @@ module hdrp_tb;
       if (idle_left > 0) begin
         idle_left--;
       end else begin
-        word = input_words[in_base + in_count];
+        word = input_words[in_base + input_index(segment, in_count)];
         pix_in_tvalid = 1'b1;
         pix_in_tdata = word[39:0];
         pix_in_tuser = word[41:40];
@@ -385,7 +408,7 @@ module hdrp_tb;
       if (sdr_count >= n_sdr) begin
         fail($sformatf("SDR beat %0d is one more than the %0d expected: %011h", sdr_count, n_sdr, sdr_seen));
       end else begin
-        sdr_expected = sdr_words[sdr_base + sdr_count];
+        sdr_expected = sdr_words[sdr_base + sdr_index(segment, sdr_count)];
         if (sdr_seen !== sdr_expected)
           fail($sformatf("SDR beat %0d: expected %011h got %011h (tlast tuser Cr Y1 Cb Y0: expected %0d %0d %0d %0d %0d %0d got %0d %0d %0d %0d %0d %0d)",
                          sdr_count, sdr_expected, sdr_seen,
@@ -460,7 +483,7 @@ module hdrp_tb;
       end
       in_count++;
       if (in_count < n_in)
-        idle_left = int'(input_words[in_base + in_count][63:48]);
+        idle_left = int'(input_words[in_base + input_index(segment, in_count)][63:48]);
       if (armed && reset_kind == 1 && in_count == reset_index + 1)
         reset_at = cycle + 1 + longint'(reset_delay);
     end
@@ -541,13 +564,19 @@ module hdrp_tb;
     steady = setting(15);
     hold_word = setting(HOLD_WORD_FIELD);
     hold_cycles = setting(HOLD_CYCLES_FIELD);
+    block_segment = setting(BLOCK_FIELD);
+    block_first = setting(BLOCK_FIELD + 1);
+    block_beats = setting(BLOCK_FIELD + 2);
+    block_times = setting(BLOCK_FIELD + 3);
+    block_sdr_first = setting(BLOCK_FIELD + 4);
+    block_sdr_beats = setting(BLOCK_FIELD + 5);
     if (segments < 1 || segments > MAX_SEGMENTS) begin
       fail($sformatf("%0d segments in %s/settings.hex", segments, case_dir));
       finish_run();
     end
     loaded = 0;
     for (int number = 0; number < segments; number++)
-      loaded += setting(FIRST_SEGMENT_FIELD + SEGMENT_FIELDS * number);
+      loaded += input_index(number, setting(FIRST_SEGMENT_FIELD + SEGMENT_FIELDS * number));
     if (loaded > DEPTH) begin
       fail("case larger than the bench arrays");
       finish_run();
