@@ -18,6 +18,7 @@ test ci:
 	bash scripts/ci.sh
 
 include flow/flow.mk
+include flow/handoff.mk
 include checks.mk
 
 # SIGN-OFF FEED POINTS

@@ -383,7 +383,25 @@ Clocks, reset and modes
 Floorplan
 =========
 
-The outline is a rectangle of 1.3:1, sized from 52% utilization of the standard cells, taps and SRAMs at the first synthesis, with the scan flops' extra area (0.073 um2 a flop) counted. Before synthesis we estimated about 7,000 um2 of cells plus 5,618 um2 of SRAM (four of 16.72 x 84 um), which gives a core near 178 x 137 um. The first synthesis replaced that estimate. The floorplan stage applies the same rule to every synthesized netlist, so the outline follows the RTL: the change that added ``meta_out_tuser``, with synthesis keeping every register as written, moved the die from 185.9 x 142.6 um (run route-2) to 186.8 x 143.6 um (run route-3).
+The outline is a rectangle of 1.3:1, sized from 52% utilization of the standard cells, taps and SRAMs at synthesis, with the scan flops' extra area (0.073 um2 a flop) counted. Before synthesis we estimated about 7,000 um2 of cells plus 5,618 um2 of SRAM (four of 16.72 x 84 um), which gives a core near 178 x 137 um. Until RTL freeze the floorplan stage applied the rule to each synthesized netlist, so the die moved from 185.9 x 142.6 um (run route-2) to 186.8 x 143.6 um (run route-3, after ``meta_out_tuser``).
+
+At freeze the outline became a limit. The floorplan now takes it as fixed numbers, the route-3 figures below, and the floorplan check holds utilization against that core:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 186.786 x 143.640 um (26,830 um2)
+   * - core, 2.16 um inside the die
+     - 182.466 x 139.320 um
+   * - keep-out side, from the die's south-west corner plus the margin
+     - 29.160 um
+   * - first SRAM's x
+     - 32.400 um
+
+They came from the route-3 netlist (58,743 cells, 7,587 flops): 6,967 um2 of cells, 554 um2 of scan-flop growth, 5,618 um2 of SRAM and about 85 um2 of taps make 13,224 um2, and over 0.52 that is 25,431 um2 of core. The keep-out side is one fifth of the die height, rounded up to two rows. The SRAM row starts one halo east of the keep-out, on the 0.432 um grid that the site width and the M5 track pitch share.
 
 At the first synthesis of the N = 17 RTL (run place-1) the outline came out as follows:
 

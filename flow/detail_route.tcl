@@ -1,22 +1,34 @@
 source flow/load.tcl
 
+proc open_nets {block} {
+  set open {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      lappend open [$net getName]
+    }
+  }
+  return $open
+}
+
 # DETAILED ROUTE
+# After the ECO, only the nets that it took the wires off are open. With none open, the database is
+# written as it is, since a pass of the router over a finished block takes a quarter of an hour.
+set block [ord::get_db_block]
+set open [open_nets $block]
+puts "detailed route: [llength $open] nets open"
+if {![llength $open] && [info exists ::env(ECO_ROUTE)]} {
+  write_db $::env(OUTPUT_DB)
+  exit
+}
 detailed_route -output_drc $::env(REPORT_DIR)/route_drc.rpt -drc_report_iter_step 5 -verbose 1
 
 # CHECKS
 # A net left open or a violation left by the router stops the flow. That database is kept under
 # another name for debugging.
-set block [ord::get_db_block]
-set open_nets 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-    continue
-  }
-  if {[$net getWire] eq "NULL"} {
-    puts "unrouted net [$net getName]"
-    incr open_nets
-  }
-}
+set open_nets [llength [open_nets $block]]
 # The router keeps the markers of its last pass under DRC, and those of earlier passes under other names.
 set category [$block findMarkerCategory DRC]
 if {$category eq "NULL"} {

@@ -2,7 +2,8 @@ set ::scan_en_free 1
 set ::clock_tree_built 1
 source flow/load.tcl
 source flow/reports.tcl
-source flow/swap.tcl
+source flow/repair.tcl
+source flow/eco_guards.tcl
 unset_dont_use $::env(SLVT_CELLS)
 set block [ord::get_db_block]
 
@@ -14,12 +15,11 @@ foreach corner $corners {
 }
 read_constraints
 report_stage eco_before_repair
-record_cells
+record_design
 
 # SETUP
-# Every LVT cell on the worst path becomes its SLVT twin, until the worst path has the margin.
-# repair_timing is not used, because its swaps stop in the global router's callback (a segmentation
-# fault) on a database that was read with its detailed wires.
+# Every LVT cell on the worst path becomes its SLVT twin, until the worst path has the margin. A twin has
+# the same outline and pins, so no wire changes.
 for {set round 0} {$round < 50} {incr round} {
   set paths [find_timing_paths -path_delay max -group_path_count 1 -slack_max $::env(ECO_SETUP_MARGIN)]
   if {![llength $paths]} {
@@ -38,12 +38,51 @@ for {set round 0} {$round < 50} {incr round} {
   }
 }
 
-# RESULT
-check_cells eco
-report_stage eco
+# SLEW, CAPACITANCE AND HOLD
+# Whatever is left over a Liberty limit at any corner, or under the hold margin in either mode, is
+# repaired with buffers and new sizes. Cells that the repair did not touch are locked while the new ones
+# are legalized. Only the nets of new or resized cells and of their neighbours lose their wires, for the
+# next stage to route.
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+set hold_short 0
 foreach scene [sta::scenes] {
-  if {[sta::worst_slack_scene $scene min] < 0} {
-    utl::error FLW 11 "hold fails at $scene after the ECO"
+  if {[sta::worst_slack_scene $scene min] * 1e12 < $::env(ECO_HOLD_MARGIN)} {
+    set hold_short 1
   }
 }
+puts "eco: $electrical slew and capacitance violations, hold under $::env(ECO_HOLD_MARGIN) ps: $hold_short"
+if {$electrical || $hold_short} {
+  global_route -start_incremental
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+  repair_timing -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists ::cells_before($name)] && [$inst getPlacementStatus] eq "PLACED"
+        && [lindex $::cells_before($name) 0] eq [cell_footprint $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  set unwired 0
+  foreach name [changed_nets] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr unwired
+    }
+  }
+  global_route -end_incremental
+  global_connect
+  puts "eco: wires taken off $unwired nets of new or resized cells and their neighbours"
+}
+
+# RESULT
+report_stage eco
+check_design eco
 write_db $::env(OUTPUT_DB)

@@ -1,6 +1,7 @@
-# THRESHOLD-VOLTAGE SWAPS ON A ROUTED DATABASE
-# An SLVT cell has the LVT cell's outline and pins, so a swap leaves every routed wire valid. The procs
-# below record each cell's outline, pins and place, and stop the stage if anything but a swap changed.
+# ECO GUARDS
+# The ECO may swap a cell to its SLVT twin, resize or add cells, and take the wires off the nets of those
+# cells. Everything else must come out as it went in: the die and core, the block pins, the outline, pins
+# and place of every other cell, and the wires of every other net. Hold must stay met.
 proc cell_footprint {inst} {
   set master [$inst getMaster]
   set pins {}
@@ -14,49 +15,133 @@ proc cell_footprint {inst} {
   return [list {*}[$inst getLocation] [$inst getOrient] [$master getWidth] [$master getHeight] $pins]
 }
 
-proc routed_nets {block} {
-  set routed 0
-  foreach net [$block getNets] {
-    if {[$net getWire] ne "NULL"} {
-      incr routed
-    }
-  }
-  return $routed
+proc block_outline {block} {
+  set die [$block getDieArea]
+  set core [$block getCoreArea]
+  return [list [$die xMin] [$die yMin] [$die xMax] [$die yMax] [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
 }
 
-proc record_cells {} {
+proc block_pins {block} {
+  set pins {}
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend pins [$bterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+  }
+  return $pins
+}
+
+proc record_design {} {
   set block [ord::get_db_block]
+  array unset ::cells_before
+  array unset ::wired_before
   foreach inst [$block getInsts] {
     set ::cells_before([$inst getName]) [list [cell_footprint $inst] [[$inst getMaster] getName]]
   }
-  set ::routed_before [routed_nets $block]
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      set ::wired_before([$net getName]) 1
+    }
+  }
+  set ::outline_before [block_outline $block]
+  set ::pins_before [block_pins $block]
 }
 
-proc check_cells {stage} {
+# Returns the nets of the cells that the ECO added or resized, and of the cells that abut them, which are
+# free to lose their wires. A pin beside a new cell kept its old wire but lost its access point, and the
+# router then stopped on it (DRT-1231), so the neighbours' nets are routed again too.
+proc changed_nets {} {
   set block [ord::get_db_block]
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists ::cells_before($name)]} {
+      lassign $::cells_before($name) footprint master
+      if {$footprint eq [cell_footprint $inst]} {
+        continue
+      }
+    }
+    lappend changed [$inst getBBox]
+  }
+  set reach [expr {[$block getDbUnitsPerMicron] / 2}]
+  set nets {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set near 0
+    foreach other $changed {
+      if {[$box xMin] <= [$other xMax] + $reach && [$box xMax] >= [$other xMin] - $reach
+          && [$box yMin] <= [$other yMax] && [$box yMax] >= [$other yMin]} {
+        set near 1
+        break
+      }
+    }
+    if {!$near} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] 1
+      }
+    }
+  }
+  return [dict keys $nets]
+}
+
+proc check_design {stage} {
+  set block [ord::get_db_block]
+  if {[block_outline $block] ne $::outline_before} {
+    utl::error FLW 15 "$stage changed the die or the core"
+  }
+  if {[block_pins $block] ne $::pins_before} {
+    utl::error FLW 16 "$stage changed a block pin"
+  }
   set swapped 0
+  set resized 0
+  set added 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![info exists ::cells_before($name)]} {
-      utl::error FLW 7 "$stage added $name"
+      incr added
+      continue
     }
     lassign $::cells_before($name) footprint master
-    if {$footprint ne [cell_footprint $inst]} {
-      utl::error FLW 8 "$stage changed the outline, pins or place of $name"
+    set now [[$inst getMaster] getName]
+    if {$master eq $now || [regsub {_ASAP7_75t_SL$} $now {_ASAP7_75t_L}] eq $master} {
+      if {$footprint ne [cell_footprint $inst]} {
+        utl::error FLW 8 "$stage changed the outline, pins or place of $name"
+      }
+      if {$master ne $now} {
+        incr swapped
+      }
+    } else {
+      incr resized
     }
-    if {$master ne [[$inst getMaster] getName]} {
-      puts "$stage: $name $master -> [[$inst getMaster] getName]"
-      incr swapped
+  }
+  set kept 0
+  foreach name [array names ::cells_before] {
+    if {[$block findInst $name] eq "NULL"} {
+      utl::error FLW 9 "$stage removed $name"
     }
   }
-  if {[llength [$block getInsts]] != [array size ::cells_before]} {
-    utl::error FLW 9 "$stage removed cells"
+  set free [changed_nets]
+  foreach name [array names ::wired_before] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      incr kept
+    } elseif {$name ni $free} {
+      utl::error FLW 10 "$stage took the wires off $name, which it did not change"
+    }
   }
-  set routed [routed_nets $block]
-  if {$routed != $::routed_before} {
-    utl::error FLW 10 "$stage left [expr {$::routed_before - $routed}] nets without wires"
+  foreach scene [sta::scenes] {
+    set hold [sta::worst_slack_scene $scene min]
+    if {$hold < 0} {
+      utl::error FLW 11 [format "hold fails at %s after %s (%.1f ps)" $scene $stage [expr {$hold * 1e12}]]
+    }
   }
-  puts "$stage: $swapped cells swapped, $routed routed nets kept"
+  puts "$stage: $swapped cells swapped to SLVT, $resized resized, $added added, $kept nets keep their wires"
 }
 
 # An LVT cell becomes its SLVT twin. Flops and clock gates have no scan or gate twin to keep, so they stay.

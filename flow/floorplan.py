@@ -9,8 +9,6 @@ env = os.environ
 design_name = env["DESIGN"]
 
 # TARGETS AND MARGINS
-CORE_UTILIZATION = 0.52
-DIE_ASPECT = 1.3
 DIE_MARGIN_UM = 2.16                # room for the pins, 8 rows and 40 sites
 SCAN_FLOP_EXTRA_UM2 = 0.073         # SDFHx* over DFFHQNx*
 SRAM_MASTER = "fakeram_256x128"
@@ -69,37 +67,28 @@ sram_height = um(db.findMaster(SRAM_MASTER).getHeight())
 sram_area = len(srams) * sram_width * sram_height
 scan_area = len(flops) * SCAN_FLOP_EXTRA_UM2
 
-tap_master = db.findMaster(TAP_CELL)
-tap_area = um(tap_master.getWidth()) * um(tap_master.getHeight())
-
 # OUTLINE
-# The die is a 1.3:1 rectangle and the core sits inside it by a margin for the pins. Taps depend on the
-# outline, so the estimate is repeated until the core stops moving.
-taps = 0
-for _ in range(5):
-    core_area = (cell_area + tap_area * taps + sram_area + scan_area) / CORE_UTILIZATION
-    # (aspect * h - 2 * margin) * (h - 2 * margin) = core_area, solved for the die height h
-    b = 2 * DIE_MARGIN_UM * (1 + DIE_ASPECT)
-    c = 4 * DIE_MARGIN_UM * DIE_MARGIN_UM - core_area
-    die_height = (b + math.sqrt(b * b - 4 * DIE_ASPECT * c)) / (2 * DIE_ASPECT)
-    die_width = DIE_ASPECT * die_height
-    rows = (die_height - 2 * DIE_MARGIN_UM) / row_height
-    taps = rows * (2 + (die_width - 2 * DIE_MARGIN_UM) / (2 * TAP_DISTANCE_UM))
+# Fixed at RTL freeze from the route-3 netlist by the 52% rule that the plan derives. The core sits inside
+# the die by a margin for the pins, on whole rows and sites.
+DIE_WIDTH_UM = 186.786
+DIE_HEIGHT_UM = 143.640
+KEEPOUT_SIDE_UM = 29.160
+SRAM_ROW_X_UM = 32.400
 
-# Core edges fall on whole rows and sites, and its height on an even number of rows.
-core_width = snap(die_width - 2 * DIE_MARGIN_UM, site_width)
-core_height = snap(die_height - 2 * DIE_MARGIN_UM, 2 * row_height)
-die_width = core_width + 2 * DIE_MARGIN_UM
-die_height = core_height + 2 * DIE_MARGIN_UM
+die_width, die_height = DIE_WIDTH_UM, DIE_HEIGHT_UM
+core_width = die_width - 2 * DIE_MARGIN_UM
+core_height = die_height - 2 * DIE_MARGIN_UM
 core_x0, core_y0 = DIE_MARGIN_UM, DIE_MARGIN_UM
 core_x1, core_y1 = DIE_MARGIN_UM + core_width, DIE_MARGIN_UM + core_height
+if abs(snap(core_width, site_width) - core_width) > 1e-6 or abs(snap(core_height, 2 * row_height) - core_height) > 1e-6:
+    raise SystemExit(f"core {core_width:.3f} x {core_height:.3f} um is off the site and row grid")
 
 print(f"area at synthesis: cells {cell_area:.1f} um2 ({len(cells)} cells, {len(flops)} flops), "
       f"SRAMs {sram_area:.1f} um2 ({len(srams)} x {sram_width} x {sram_height}), "
-      f"scan flops +{scan_area:.1f} um2, taps about {tap_area * taps:.1f} um2 ({taps:.0f})")
-print(f"core {core_width:.3f} x {core_height:.3f} um = {core_width * core_height:.1f} um2 "
-      f"for {CORE_UTILIZATION:.0%} utilization; die {die_width:.3f} x {die_height:.3f} um, "
-      f"ratio {die_width / die_height:.3f}")
+      f"scan flops +{scan_area:.1f} um2")
+print(f"core {core_width:.3f} x {core_height:.3f} um = {core_width * core_height:.1f} um2, "
+      f"{(cell_area + sram_area + scan_area) / (core_width * core_height):.1%} filled at synthesis before taps; "
+      f"die {die_width:.3f} x {die_height:.3f} um, ratio {die_width / die_height:.3f}")
 
 tcl(f"initialize_floorplan -site {site.getName()} "
     f"-die_area {{0 0 {die_width:.3f} {die_height:.3f}}} "
@@ -109,7 +98,7 @@ tcl(f"source {env['PLATFORM_DIR']}/openRoad/make_tracks.tcl")
 # KEEP-OUT
 # Reserved for the chip's process monitor. Blockages run out to the die edges so that no wire on
 # M1 to M3 passes between the keep-out and the die boundary either.
-keepout_side = snap(die_height / 5, 2 * row_height, up=True)
+keepout_side = KEEPOUT_SIDE_UM
 keepout = (core_x0, core_y0, core_x0 + keepout_side, core_y0 + keepout_side)
 blocked = (0.0, 0.0, keepout[2], keepout[3])
 odb.dbBlockage.create(block, *map(to_dbu, blocked))
@@ -120,7 +109,7 @@ print(f"keep-out: {keepout_side:.3f} um square at ({keepout[0]:.3f}, {keepout[1]
 # SRAM ROW
 # Two facing pairs against the south edge of the core. The left SRAM of each pair is mirrored so that
 # both pin edges face the shared channel, where the pack and unpack registers and the hold buffers sit.
-x = snap(keepout[2] + MACRO_HALO_UM, MACRO_X_GRID_UM, up=True)
+x = SRAM_ROW_X_UM
 y = core_y0
 sram_boxes = []
 for index, inst in enumerate(srams):

@@ -191,17 +191,19 @@ check-floorplan-selftest: $(HDRP_BUILD)/2_floorplan.odb $(HDRP_BUILD)/3_place.od
 	@echo "check_floorplan.py fails the broken design on all $$(wc -l < tests/cases/floorplan/expected_failures.txt) planted faults"
 
 # CORNERS
-# From the clock tree on, repair and reports see the fast corner too, and SLVT cells are allowed where
-# timing needs them.
+# From the clock tree on, repair and reports see the fast and typical corners too, and SLVT cells are
+# allowed where timing needs them.
 FAST_LIBS     := $(call asap7_libs,LVT,FF) $(call asap7_libs,SLVT,FF) $(SRAM_LIB)
+TYP_LIBS      := $(call asap7_libs,LVT,TT) $(call asap7_libs,SLVT,TT) $(SRAM_LIB)
 SLVT_CELLS    := *_ASAP7_75t_SL
 ROUTE_THREADS := 8
 SETUP_MARGIN  := 5
 HOLD_MARGIN   := 20
 HOLD_BUFFER   := BUFx2_ASAP7_75t_L
 CORNER_ENV = $(STA_ENV) \
-  CORNERS="slow fast" \
+  CORNERS="slow fast typ" \
   FAST_LIBS="$(FAST_LIBS)" \
+  TYP_LIBS="$(TYP_LIBS)" \
   SLVT_CELLS="$(SLVT_CELLS)" \
   SETUP_MARGIN=$(SETUP_MARGIN) \
   HOLD_MARGIN=$(HOLD_MARGIN) \
@@ -209,9 +211,17 @@ CORNER_ENV = $(STA_ENV) \
   REPORT_DIR=$(HDRP_BUILD)/reports
 
 # CLOCK TREE
+# Clock-pin slew targets at the typical corner, against the limit of 60 ps: in route-3 the worst leaf rose
+# by 20.3 ps from the placement estimate after the tree to the extracted wires, and by at most 2.2 ps
+# from the global-route estimate.
 CLOCK_BUFFER := BUFx12_ASAP7_75t_L
+LEAF_SPAN := 24
+CTS_CLOCK_SLEW_TARGET := 38
+GRT_CLOCK_SLEW_TARGET := 55
 CTS_ENV = $(CORNER_ENV) \
   CLOCK_BUFFER=$(CLOCK_BUFFER) \
+  LEAF_SPAN=$(LEAF_SPAN) \
+  CTS_CLOCK_SLEW_TARGET=$(CTS_CLOCK_SLEW_TARGET) \
   INPUT_DB=$(HDRP_BUILD)/3_place.odb \
   OUTPUT_DB=$(HDRP_BUILD)/4_cts.odb
 
@@ -231,6 +241,7 @@ SLEW_MARGIN := 15
 CAP_MARGIN := 15
 GRT_ENV = $(CORNER_ENV) \
   LAYER_ADJUSTMENTS="$(LAYER_ADJUSTMENTS)" \
+  GRT_CLOCK_SLEW_TARGET=$(GRT_CLOCK_SLEW_TARGET) \
   SLEW_MARGIN=$(SLEW_MARGIN) \
   CAP_MARGIN=$(CAP_MARGIN) \
   INPUT_DB=$(HDRP_BUILD)/4_cts.odb \
@@ -264,70 +275,59 @@ $(HDRP_BUILD)/5_route.odb: $(HDRP_BUILD)/stamps/route
 	@grep -E "^detailed route|Number of violations" $(HDRP_BUILD)/logs/5_route.log | tee $(HDRP_BUILD)/reports/route_summary.txt
 
 # TIMING ECO
-# Run route-3 reached a clock-pin slew of 64.9 ps at the typical corner, against a limit of 60, on the far
-# pins of three gated band-clock leaves, and missed setup by 7.6 ps after extraction (+4.9 ps at global
-# route). The clock step gives the far pins a copy of their leaf buffer and routes the block again. The setup step then makes
-# threshold-voltage swaps only, which need no routing. Parasitics are extracted in sessions of their own,
+# The last fixes are made on the routed database, with the extracted parasitics at all three corners.
+# SLVT swaps keep every wire. Slew, capacitance or hold repairs that are still needed add or resize
+# cells, and only their nets are routed again. Parasitics are extracted in sessions of their own,
 # because extraction drops the router's patches from the database it runs on.
-TYP_LIBS := $(call asap7_libs,LVT,TT) $(call asap7_libs,SLVT,TT) $(SRAM_LIB)
-CLOCK_SLEW_TARGET := 50
 ECO_SETUP_MARGIN := 15
+ECO_HOLD_MARGIN := 5
+ECO_SLEW_MARGIN := 5
 EXTRACT_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
-ECO_CLOCK_ENV = $(STA_ENV) \
-  CORNERS=typ \
-  TYP_LIBS="$(TYP_LIBS)" \
-  LAYER_ADJUSTMENTS="$(LAYER_ADJUSTMENTS)" \
-  CLOCK_SLEW_TARGET=$(CLOCK_SLEW_TARGET) \
+ECO_ENV = $(CORNER_ENV) \
   ECO_SPEF=$(HDRP_BUILD)/5_route.spef \
-  REPORT_DIR=$(HDRP_BUILD)/reports \
+  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
   INPUT_DB=$(HDRP_BUILD)/5_route.odb \
-  OUTPUT_DB=$(HDRP_BUILD)/5_2_eco_clock.odb
+  OUTPUT_DB=$(HDRP_BUILD)/5_2_eco.odb
 ECO_ROUTE_ENV = $(STA_ENV) \
-  INPUT_DB=$(HDRP_BUILD)/5_2_eco_clock.odb \
+  ECO_ROUTE=1 \
+  INPUT_DB=$(HDRP_BUILD)/5_2_eco.odb \
   OUTPUT_DB=$(HDRP_BUILD)/5_3_eco_route.odb \
   REPORT_DIR=$(HDRP_BUILD)/reports
-ECO_ENV = $(CORNER_ENV) \
-  ECO_SPEF=$(HDRP_BUILD)/5_3_eco_route.spef \
-  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-  INPUT_DB=$(HDRP_BUILD)/5_3_eco_route.odb \
-  OUTPUT_DB=$(HDRP_BUILD)/5_4_eco.odb
 
 .PHONY: eco
-eco: $(HDRP_BUILD)/5_4_eco.odb
+eco: $(HDRP_BUILD)/5_3_eco_route.odb
 
 $(HDRP_BUILD)/%.spef: $(HDRP_BUILD)/%.odb flow/extract.tcl
 	$(call logged,$(HDRP_BUILD)/logs/$*_extract.log,$(STA_ENV) RCX_RULES=$(EXTRACT_RULES) \
 	  INPUT_DB=$< OUTPUT_SPEF=$@ openroad -exit -no_splash -threads $(FLOW_THREADS) flow/extract.tcl)
 
-$(HDRP_BUILD)/stamps/eco_clock: $(HDRP_BUILD)/5_route.spef FORCE
-	$(call stamp,$(HDRP_BUILD)/5_route.odb $(HDRP_BUILD)/5_route.spef flow/load.tcl flow/repair.tcl flow/eco_clock.tcl constraints/func.sdc,$(ECO_CLOCK_ENV))
+$(HDRP_BUILD)/stamps/eco: $(HDRP_BUILD)/5_route.spef FORCE
+	$(call stamp,$(HDRP_BUILD)/5_route.odb $(HDRP_BUILD)/5_route.spef flow/load.tcl flow/reports.tcl flow/repair.tcl flow/eco_guards.tcl flow/eco.tcl constraints/func.sdc,$(ECO_ENV))
 
-$(HDRP_BUILD)/5_2_eco_clock.odb: $(HDRP_BUILD)/stamps/eco_clock
-	$(call logged,$(HDRP_BUILD)/logs/5_2_eco_clock.log,$(ECO_CLOCK_ENV) openroad -exit -no_splash -threads $(FLOW_THREADS) flow/eco_clock.tcl)
-	@grep -E "^eco_clock" $(HDRP_BUILD)/logs/5_2_eco_clock.log | tee $(HDRP_BUILD)/reports/eco_clock_summary.txt
+$(HDRP_BUILD)/5_2_eco.odb: $(HDRP_BUILD)/stamps/eco
+	$(call logged,$(HDRP_BUILD)/logs/5_2_eco.log,$(ECO_ENV) openroad -exit -no_splash -threads $(FLOW_THREADS) flow/eco.tcl)
+	@grep -E "^eco" $(HDRP_BUILD)/logs/5_2_eco.log | tee $(HDRP_BUILD)/reports/eco_summary.txt
 
-$(HDRP_BUILD)/5_3_eco_route.odb: $(HDRP_BUILD)/5_2_eco_clock.odb flow/load.tcl flow/detail_route.tcl
+$(HDRP_BUILD)/stamps/eco_route: $(HDRP_BUILD)/5_2_eco.odb FORCE
+	$(call stamp,$(HDRP_BUILD)/5_2_eco.odb flow/load.tcl flow/detail_route.tcl,$(ECO_ROUTE_ENV))
+
+$(HDRP_BUILD)/5_3_eco_route.odb: $(HDRP_BUILD)/stamps/eco_route
 	$(call logged,$(HDRP_BUILD)/logs/5_3_eco_route.log,$(ECO_ROUTE_ENV) openroad -exit -no_splash -threads $(ROUTE_THREADS) flow/detail_route.tcl)
-	@grep -E "^detailed route" $(HDRP_BUILD)/logs/5_3_eco_route.log
-
-$(HDRP_BUILD)/stamps/eco: $(HDRP_BUILD)/5_3_eco_route.spef FORCE
-	$(call stamp,$(HDRP_BUILD)/5_3_eco_route.odb $(HDRP_BUILD)/5_3_eco_route.spef flow/load.tcl flow/reports.tcl flow/swap.tcl flow/eco.tcl constraints/func.sdc,$(ECO_ENV))
-
-$(HDRP_BUILD)/5_4_eco.odb: $(HDRP_BUILD)/stamps/eco
-	$(call logged,$(HDRP_BUILD)/logs/5_4_eco.log,$(ECO_ENV) openroad -exit -no_splash -threads $(FLOW_THREADS) flow/eco.tcl)
-	@grep -E "^eco" $(HDRP_BUILD)/logs/5_4_eco.log | grep -v " -> " | tee $(HDRP_BUILD)/reports/eco_summary.txt
+	@grep -E "^detailed route" $(HDRP_BUILD)/logs/5_3_eco_route.log | tee $(HDRP_BUILD)/reports/eco_route_summary.txt
 
 # FILL AND FINAL DATABASE
 FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 FINAL_ENV = $(STA_ENV) \
   FILL_CELLS="$(FILL_CELLS)" \
-  INPUT_DB=$(HDRP_BUILD)/5_4_eco.odb \
+  INPUT_DB=$(HDRP_BUILD)/5_3_eco_route.odb \
   OUTPUT_DB=$(HDRP_BUILD)/6_final.odb \
   OUTPUT_DEF=$(HDRP_BUILD)/6_final.def \
   OUTPUT_NETLIST=$(HDRP_BUILD)/6_final.v
 
-$(HDRP_BUILD)/stamps/final: $(HDRP_BUILD)/5_4_eco.odb FORCE
-	$(call stamp,$(HDRP_BUILD)/5_4_eco.odb flow/load.tcl flow/final.tcl,$(FINAL_ENV))
+$(HDRP_BUILD)/stamps/final: $(HDRP_BUILD)/5_3_eco_route.odb FORCE
+	$(call stamp,$(HDRP_BUILD)/5_3_eco_route.odb flow/load.tcl flow/final.tcl,$(FINAL_ENV))
 
 $(HDRP_BUILD)/6_final.odb: $(HDRP_BUILD)/stamps/final
 	$(call logged,$(HDRP_BUILD)/logs/6_final.log,$(FINAL_ENV) openroad -exit -no_splash -threads $(FLOW_THREADS) flow/final.tcl)
@@ -377,32 +377,17 @@ $(HDRP_BUILD)/reports/final.png: $(HDRP_BUILD)/6_final.odb flow/image.tcl
 .PHONY: final
 final: $(HDRP_BUILD)/6_final.odb $(HDRP_BUILD)/6_final.gds $(FINAL_TIMING) $(HDRP_BUILD)/reports/final.png
 
-# HAND-OFF VIEWS
-# Each timing view is written in a session that loads its own corner alone, so that no delay of the
-# other corner enters it. The SDC is read without its port drivers, which write_timing_model would
-# otherwise count into every arc.
-HANDOFF_DIR := $(HDRP_BUILD)/handoff
-HANDOFF_ENV = $(REPORT_ENV) SDC_FILE=constraints/func.sdc
+# ECO GUARDS
+# Each guard of the ECO must stop on a routed database with its fault planted.
+ECO_FAULTS := outline pins place removed wires hold
+GUARD_DB ?= $(HDRP_BUILD)/5_route.odb
 
-$(HANDOFF_DIR)/$(DESIGN)_slow.lib $(HANDOFF_DIR)/$(DESIGN).lef &: $(HDRP_BUILD)/6_final.spef flow/handoff.tcl constraints/func.sdc
-	@mkdir -p $(HANDOFF_DIR)
-	$(call logged,$(HDRP_BUILD)/logs/handoff_slow.log,$(HANDOFF_ENV) CORNERS=slow \
-	  OUTPUT_LIB=$(HANDOFF_DIR)/$(DESIGN)_slow.lib OUTPUT_LEF=$(HANDOFF_DIR)/$(DESIGN).lef \
-	  openroad -exit -no_splash -threads $(FLOW_THREADS) flow/handoff.tcl)
+.PHONY: check-eco-guards
+check-eco-guards: $(foreach fault,$(ECO_FAULTS),$(HDRP_BUILD)/eco_guards/$(fault).log)
+	@echo "check-eco-guards: every guard stopped on its planted fault"
 
-$(HANDOFF_DIR)/$(DESIGN)_fast.lib: $(HDRP_BUILD)/6_final.spef flow/handoff.tcl constraints/func.sdc
-	@mkdir -p $(HANDOFF_DIR)
-	$(call logged,$(HDRP_BUILD)/logs/handoff_fast.log,$(HANDOFF_ENV) CORNERS=fast \
-	  OUTPUT_LIB=$(HANDOFF_DIR)/$(DESIGN)_fast.lib openroad -exit -no_splash -threads $(FLOW_THREADS) flow/handoff.tcl)
-
-.PHONY: handoff
-handoff: final $(HANDOFF_DIR)/$(DESIGN)_slow.lib $(HANDOFF_DIR)/$(DESIGN)_fast.lib $(HANDOFF_DIR)/$(DESIGN).lef
-	cp $(HDRP_BUILD)/6_final.gds $(HANDOFF_DIR)/$(DESIGN).gds
-	cp $(HDRP_BUILD)/6_final.v $(HANDOFF_DIR)/$(DESIGN).v
-	cp $(HDRP_BUILD)/6_final.spef $(HANDOFF_DIR)/$(DESIGN)_slow.spef
-	cp $(HDRP_BUILD)/6_final.spef $(HANDOFF_DIR)/$(DESIGN)_fast.spef
-	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF_DIR)/
-	@ls -l $(HANDOFF_DIR)
-
-# The default goal builds every stage through the hand-off views.
-all: handoff
+$(HDRP_BUILD)/eco_guards/%.log: $(GUARD_DB) flow/eco_guards.tcl tests/cases/eco/plant_fault.tcl
+	@mkdir -p $(@D)
+	@$(STA_ENV) FAULT=$* INPUT_DB=$< openroad -exit -no_splash -threads 2 tests/cases/eco/plant_fault.tcl > $@.next 2>&1 \
+	  || { tail -n 20 $@.next; echo "failed: see $@.next"; exit 1; }
+	@grep "^PASS" $@.next && mv $@.next $@

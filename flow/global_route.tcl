@@ -45,4 +45,8 @@ global_connect
 estimate_parasitics -global_routing
 report_stage grt
 report_clock_tree grt
+if {![report_clock_slew grt $::env(GRT_CLOCK_SLEW_TARGET)]} {
+  write_db [file rootname $::env(OUTPUT_DB)]_failed.odb
+  utl::error FLW 14 "clock-pin slew at the typical corner is over its global-route target"
+}
 write_db $::env(OUTPUT_DB)

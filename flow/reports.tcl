@@ -87,3 +87,26 @@ proc report_clock_tree {stage} {
       [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}] [join $srams {, }]]
   }
 }
+
+# CLOCK-PIN SLEW AT THE TYPICAL CORNER
+# Its limit holds at the typical corner. Each stage's target allows for the rise seen from that stage's
+# estimate to the extracted wires.
+proc report_clock_slew {stage target} {
+  array set keys {-scenes typ}
+  set scenes [sta::parse_scenes_or_all keys]
+  set worst 0.0
+  set worst_pin ""
+  foreach pin [get_pins -hierarchical */CLK] {
+    foreach vertex [$pin vertices] {
+      foreach edge {rise fall} {
+        set slew [$vertex slew_scenes_string $edge $scenes max 0 2]
+        if {$slew > $worst} {
+          set worst $slew
+          set worst_pin [get_full_name $pin]
+        }
+      }
+    }
+  }
+  puts [format "%s typ: worst clock-pin slew %.1f ps at %s, target %s ps" $stage $worst $worst_pin $target]
+  return [expr {$worst <= $target}]
+}

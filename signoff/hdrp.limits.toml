@@ -85,3 +85,9 @@ max = 8
 [[goal]]
 figure = "bench_chroma_latency_cycles"
 max = 12
+
+# OUTLINE
+# Fixed at RTL freeze: 1.3:1 from 52% utilization at synthesis, a die of 186.786 x 143.640 um.
+[[goal]]
+figure = "die_area_um2"
+max = 26831
