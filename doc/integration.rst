@@ -2,27 +2,296 @@
 Integration notes
 =================
 
-HDRP is delivered as one hard block for the chip's top level. These notes list what the block assumes of the chip around it. Ports, registers and packet formats are in *HDRP interface*, and the design itself in *HDRP pre-processor: design plan*.
+HDRP is delivered as one hard block for the chip's top level. These notes list what the block assumes of the chip around it, the views that the chip team receives and how we checked them. Ports, registers and packet formats are in *HDRP interface*, and the design itself in *HDRP pre-processor: design plan*.
+
+Every figure below names the run that made it. The figures are from run route-3 and will be refreshed after the next run.
+
+Figures for the chip
+====================
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - source
+   * - pixels per cycle
+     - 2.0
+     - bench ``workload``, sign-off run of route-3
+   * - luma latency
+     - 7 cycles
+     - bench ``workload``, sign-off run of route-3
+   * - chroma latency
+     - 7 cycles
+     - bench ``workload``, sign-off run of route-3
+   * - parameter load
+     - 600 cycles (N = 17)
+     - bench ``workload``, sign-off run of route-3
+   * - threshold-voltage mix
+     - LVT 67,650 cells (99.8%), SLVT 140 (0.2%), other 0
+     - routed database of route-3, ``make check-vt`` (taps, fill and SRAMs not counted)
+   * - clock insertion delay at SS
+     - mean 334.1 ps at the registers, 296.7 to 374.7 ps
+     - final report of route-3
+   * - clock insertion delay at FF
+     - mean 204.3 ps at the registers, 181.2 to 231.5 ps
+     - final report of route-3
+   * - clock skew at the registers
+     - 78.0 ps at SS, 50.4 ps at FF
+     - final report of route-3
+   * - skew of the port registers
+     - 38.8 ps at SS, at most 44.4 allowed
+     - sign-off run of route-3
+   * - SRAM clock latency
+     - 348.7 to 365.7 ps at SS, 211.1 to 226.3 ps at FF
+     - final report of route-3
+   * - power at the workload, TT
+     - 42.1 mW, of which 28.6 mW in the SRAMs and 0.6 mW leakage
+     - sign-off run of route-3
+   * - static IR drop, VDD
+     - 0.82% (5.7 mV), at most 3%
+     - sign-off run of route-3
+   * - static IR drop, VSS
+     - 1.03% (7.2 mV), at most 3%
+     - sign-off run of route-3
+
+The insertion delays above count from a ``BUFx4_ASAP7_75t_L`` that the committed constraints put on ``clk``, which takes 21 to 24 ps at SS. From the pin, the Liberty models give a clock tree path of 264.9 to 355.6 ps at SS and 167.3 to 225.2 ps at FF, without on-chip variation (route-3). The SRAM has a single typical view, so its power, and the timing of paths through it, are estimates.
 
 Views
 =====
 
-``make handoff`` writes the views into ``build/hdrp/handoff/`` from one clean run:
+``make handoff`` writes the views into ``build/hdrp/handoff/`` from the final files of one run, and reads each of them back once in a session of its own. ``make handoff-check`` then reads the abstract, the models and the constraints together, as the chip does.
 
-* GDS of the block, and its abstract LEF
-* the routed Verilog netlist
-* SPEF at the slow and the fast corner
-* the SDC of each mode (``func`` and ``shift``)
-* Liberty timing models at the slow (SS, 0.63 V, 100 C) and fast corner, each written in a session with that corner alone
+.. list-table::
+   :header-rows: 1
 
-The SRAM (``fakeram_256x128``) has a single typical Liberty view and no layout of its own in the kit. Figures that rest on it are estimates.
+   * - file
+     - content
+     - read back with
+   * - ``hdrp.gds``
+     - the routed block with its fill, on M1 to M7
+     - KLayout
+   * - ``hdrp.lef``
+     - abstract with size, pins and obstructions
+     - OpenROAD
+   * - ``hdrp_slow.lib``, ``hdrp_fast.lib``
+     - timing models at SS (0.63 V, 100 C) and FF
+     - OpenSTA, and the check harness
+   * - ``hdrp_func_slow.sdc``, ``hdrp_func_fast.sdc``, ``hdrp_shift_slow.sdc``, ``hdrp_shift_fast.sdc``
+     - constraints by mode and corner
+     - the check harness
+   * - ``hdrp.spef``
+     - parasitics, for both corners
+     - OpenROAD, with ``hdrp.v``
+   * - ``hdrp.v``
+     - routed netlist without supplies
+     - OpenROAD
+   * - ``hdrp_lvs.v``
+     - routed netlist with ``VDD`` and ``VSS`` on every cell
+     - OpenROAD
+
+The SRAM (``fakeram_256x128``) has no layout of its own in the kit. It stands in the GDS as an empty cell named ``fakeram_256x128``, and the chip merges its layout.
+
+Timing models
+=============
+
+Each model is written by ``write_timing_model`` in a session that loads its own corner alone, from the functional constraints with ``scan_en`` left free. One model therefore carries the arcs of both modes, including setup and hold at ``scan_in``. ``scan_en`` has a hold arc only, since its setup at the functional period is a false path.
+
+We take three steps beyond the tool's defaults.
+
+* Port drivers are left out, or the tool would count the driver of ``clk`` into every arc.
+* The constraints' 4 fF port loads are taken off, and the parasitics read again, before the model is written. With the loads on, the model counted each output's load twice and gave clock-to-output 11 ps too long at SS. Each output now has the port wire inside the block as its pin capacitance (1.1 fF on ``sdr_out_tvalid``).
+* The tool writes its setup and hold arcs without the derates, and a chip's derates reach delay arcs only. We measure every check arc on the routed database with the block's derates (5% on cells and wires, 10% on the SRAM), after the same arc measured without derates has matched the tool's value to 0.05 ps, and write the derated value into the model. At route-3 this added up to 31.6 ps of setup and 24.9 ps of hold at SS.
+
+The delay arcs stay nominal. The chip applies its own derates to them, as the hand-off SDC does with 5%.
+
+The table compares three arcs of each model with the routed database at the same corner, for the constraints' 4 fF load. The database's arcs were measured in the session that wrote the model, and the model's in the check harness (route-3). Falling edges differ by the same amounts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc, rising edge
+     - corner
+     - database, derated
+     - model, derated
+     - database, nominal
+     - model, nominal
+   * - ``clk`` to ``sdr_out_tvalid``
+     - SS
+     - 466.7 ps
+     - 465.8 ps
+     - 444.5 ps
+     - 443.6 ps
+   * - ``clk`` to ``meta_out_tdata[0]``
+     - SS
+     - 443.3 ps
+     - 442.9 ps
+     - 422.2 ps
+     - 421.8 ps
+   * - setup of ``pix_in_tdata[0]``
+     - SS
+     - -157.6 ps
+     - -157.6 ps
+     - -177.2 ps
+     - -177.2 ps (as written by the tool)
+   * - ``clk`` to ``sdr_out_tvalid``
+     - FF
+     - 274.2 ps
+     - 273.3 ps
+     - 261.1 ps
+     - 260.3 ps
+   * - ``clk`` to ``meta_out_tdata[0]``
+     - FF
+     - 262.0 ps
+     - 261.5 ps
+     - 249.5 ps
+     - 249.1 ps
+   * - setup of ``pix_in_tdata[0]``
+     - FF
+     - -110.3 ps
+     - -110.3 ps
+     - -122.3 ps
+     - -122.3 ps (as written by the tool)
+
+The chip team should know four limits of the models.
+
+* Each output has one delay for each edge, taken from its latest path. The chip's hold check at an output uses it too.
+* The check arcs assume an ideal edge at the input. With the committed drivers' slew on the block's own netlist, input setup slack at SS reads up to 10 ps lower than the models give, and hold slack up to 8 ps higher (route-3).
+* ``VDD`` and ``VSS`` stand in the models as plain input pins with no capacitance.
+* Paths through the SRAM rest on its single typical view.
+
+Constraints
+===========
+
+The committed constraints count each port budget from the clock at a reference register, the one nearest the mean clock arrival, through a helper of the sign-off command. The chip team has neither, so the hand-off SDC states the budgets as numbers that count from the clock at the ``clk`` pin. There is one SDC for each mode and corner, since the reference register's clock arrives at a different time at each corner.
+
+Each port delay takes in three things.
+
+* The budget of *HDRP interface*, for example 445 ps for the pixel input.
+* The reference register's clock arrival from the pin, late for ``-max`` and early for ``-min``, as the timer takes it. At route-3 this was 330.0 and 287.4 ps at SS, and 207.1 and 180.5 ps at FF.
+* For an input, the delay of the ``BUFx4_ASAP7_75t_L`` that the committed constraints put in front of the pin, since their budget counts to that driver's input. At route-3 this added 0 to 24.4 ps at SS and 0 to 10.4 ps at FF. The driver's slew becomes the input's transition.
+
+The clock at the pin is ideal, the 4 fF loads and the 5% derates stay, and the SRAM's own 10% derates are left out, since no SRAM cell is loaded with the block's views alone. Each SDC reads with no warning in a session with the abstract and the model alone.
+
+We read the functional SDC of each corner once on the routed database of route-3, in a session of our own outside the make targets, and compared the worst slack of each interface with the committed constraints. The hand-off SDC gave the same slack within 5.6 ps at SS and 1.4 ps at FF. The harness, reading the models in place of the netlist, came within 9.1 ps of the committed constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface, worst slack (ps)
+     - committed constraints, netlist, SS
+     - hand-off SDC, model, SS
+     - committed constraints, netlist, FF
+     - hand-off SDC, model, FF
+   * - pixel input, setup and hold
+     - 33.2, 41.0
+     - 38.2, 38.5
+     - 193.3, 17.5
+     - 195.7, 16.9
+   * - SDR output, setup and hold
+     - 67.2, 50.7
+     - 76.2, 48.7
+     - 256.4, 20.5
+     - 260.5, 18.9
+   * - metadata output, setup and hold
+     - 31.5, 47.5
+     - 40.6, 45.4
+     - 222.8, 8.8
+     - 226.8, 7.3
+   * - reset and scan, setup and hold
+     - 72.2, 10.0
+     - 73.1, 8.0
+     - 212.8, 4.7
+     - 213.8, 3.3
+
+Each row takes the interface's inputs and outputs together, so the SDR and metadata setup figures come from ``sdr_out_tready`` and ``meta_out_tready``. The committed figures at SS are those of the sign-off run of route-3, which gave 72.2 ps of output setup at ``scan_out[7]`` and 10.0 ps of hold at ``scan_in[2]``.
+
+Abstract and keep-out
+=====================
+
+``write_abstract_lef -bloat_occupied_layers`` covers every layer that the block uses with one rectangle over the whole block. At route-3 that was M1 to M7 and the four implant layers, and it closed the keep-out to the process monitor. Without bloat, it also writes the floorplan's own M1 to M3 obstructions, which keep the block's router out of the keep-out.
+
+We cut the keep-out out of the obstructions on M1, M2, M3 and the implant layers, and leave M4 to M7 covered. The cut is checked against a second abstract, written without bloat and without the floorplan's obstructions, which shows no shape of the block on those layers in the keep-out. The block's M5 to M7 supply straps and via landings do run over it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - area in the abstract
+     - x (um)
+     - y (um)
+     - layers
+   * - block outline
+     - 0 to 186.786
+     - 0 to 143.640
+     - all
+   * - keep-out for the process monitor
+     - 2.160 to 31.320
+     - 2.160 to 31.320
+     - no cells
+   * - free of obstructions, keep-out and its strips to the die edge
+     - 0 to 31.320
+     - 0 to 31.320
+     - M1, M2, M3 and the implant layers
+   * - covered by obstructions
+     - 0 to 186.786
+     - 0 to 143.640
+     - M4 to M7
+
+The chip reaches the monitor on M1 to M3 from the south or west edge, across the 2.16 um strips between the keep-out and the die edge, which the block also keeps free. The kit has no antenna rules, so the abstract carries no antenna figures.
+
+Pins
+====
+
+Every signal pin is a 0.024 x 0.084 um shape on the die edge. The ranges are those of the pin centres along the edge, from the abstract of route-3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - range (um)
+     - interface
+   * - west
+     - M4
+     - 45
+     - y = 58.81 to 140.56
+     - ``pix_in_*``
+   * - east
+     - M4
+     - 45
+     - y = 37.93 to 119.68
+     - ``sdr_out_*``
+   * - north
+     - M5
+     - 36
+     - x = 58.04 to 137.87
+     - ``meta_out_*``
+   * - south
+     - M5
+     - 35
+     - x = 134.12 to 181.93
+     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+
+The supply pins are 17 vertical M7 straps for each rail, 0.544 um wide, from y = 2.151 to 141.489 um. ``VDD`` straps start at x = 5.072 um and ``VSS`` straps at x = 3.888 um, each rail every 10.8 um.
+
+GDS, netlist and parasitics
+===========================
+
+The GDS is the routed GDS of the run, with two layers dropped. The GDS writer put the DEF's blockage over the keep-out on 31/0 and two region boxes on 32/0. The kit defines neither layer, so the chip's merge would take them for drawn layers. The read-back found one top cell ``hdrp`` of 186.786 x 143.640 um, 38 layers all defined by the kit, metal on M1 to M7 and nothing above, 320,503 fill cells, 3,848 taps, and a label for each of the abstract's 163 pins.
+
+``hdrp.v`` is the routed netlist as the flow writes it. It has no supply pins, and taps and fill are left out. ``hdrp_lvs.v`` is written by ``write_verilog -include_pwr_gnd`` from the same database, with ``VDD`` and ``VSS`` on all 67,794 instances, and is the one for LVS. Taps and fill are left out of it too. The kit's fill cells have no active layer, and its tap holds only the well tie. The kit has no LVS deck, so we have not run LVS with this netlist. The SRAM's Liberty view has no supply pins, so timing tools warn on the eight supply connections of the SRAMs in ``hdrp_lvs.v``.
+
+The kit has one set of extraction rules, so ``hdrp.spef`` serves both corners. Read with ``hdrp.v``, it annotates every driver that has a load. The 576 driver pins without one are the clock tree's dummy loads and unused SRAM outputs.
 
 Supply
 ======
 
-The block has one supply, ``VDD`` and ``VSS``, at 0.7 V nominal. Its supply pins are the vertical M7 straps, 0.544 um wide, every 10.8 um for each rail. Nothing is drawn above M7, so the chip's M8 and M9 can pass over the block.
+The block has one supply, ``VDD`` and ``VSS``, at 0.7 V nominal. Nothing is drawn above M7, so the chip's M8 and M9 can pass over the block.
 
-We assume the chip's M8 straps run horizontally over the block, each rail every 21.6 um, VSS offset by 10.8 um from VDD. The block is fed only where those straps cross its M7 straps of the same net, and the static drop analysis of sign-off uses exactly those crossings as its sources. The requirement of at most 3% drop per rail holds for the block alone. The chip's own drop in M8 and above comes on top, so the chip team shares out its budget between the levels.
+We assume the chip's M8 straps run horizontally over the block, each rail every 21.6 um, ``VDD`` at y = 5.4 um and ``VSS`` 10.8 um above it. The block is fed only where those straps cross its M7 straps of the same net, at 119 points for ``VDD`` and 102 for ``VSS``. The static drop analysis of sign-off uses exactly those crossings as ideal sources.
+
+The requirement of at most 3% drop per rail holds for the block alone, below the M8 crossings. The chip's own drop from its bumps to M8 comes on top, and the chip team shares out its budget between the levels. At route-3 the block used 0.82% on ``VDD`` and 1.03% on ``VSS``.
 
 Each SRAM is counted at 4 mW in the drop analysis, added to its own Liberty power. That is slightly more than the requirement's 4 mW per SRAM, and we keep it so.
 
@@ -33,8 +302,8 @@ Clock and reset
 * ``rst_n`` is a synchronous active-low reset from the chip's reset controller, in the ``clk`` domain. It has the same input budget as a data input (445 ps after the clock at the block's registers). Hold it low for at least two clock cycles. A reset of the block alone can cut a metadata packet short, so the chip's metadata sink must start each packet on ``meta_out_tuser`` and drop a part-received one, and the SDR sink must wait for the next ``sdr_out_tuser[0]``.
 * ``scan_en`` selects scan shift. It is a static signal in functional mode and must be low there.
 
-Pins and budgets
-================
+Budgets
+=======
 
 .. list-table::
    :header-rows: 1
@@ -53,16 +322,43 @@ Pins and budgets
      - 400 ps
    * - clock, reset and scan
      - south, east of the SRAM row
-     - 445 ps; 30% of the period in ``shift``
+     - 445 ps, and 30% of the period in ``shift``
 
-Budgets count from the mean clock arrival at the block's registers. Every port has a flop next to its pin, and each port is driven or loaded as a ``BUFx4_ASAP7_75t_L`` with 4 fF.
+Budgets count from the mean clock arrival at the block's registers. Every port has a flop next to its pin. In the committed constraints each input is driven by a ``BUFx4_ASAP7_75t_L`` and each port carries 4 fF.
 
 Keep-out
 ========
 
-The south-west corner of the block holds a square keep-out for the chip's process monitor, one fifth of the block height on a side. The block places no cells there and draws no M1 to M3 shapes, so the chip can place the monitor there and route to it on M1 to M3.
+The south-west corner of the block holds a square keep-out for the chip's process monitor, one fifth of the block height on a side, 29.160 um from (2.160, 2.160) um at route-3. The block places no cells there and draws no M1 to M3 shapes, so the chip can place the monitor there and route to it on M1 to M3. The abstract leaves it open, as described under *Abstract and keep-out*.
 
 Scan
 ====
 
 The block has 16 scan chains, from ``scan_in[k]`` to ``scan_out[k]``, stitched by location after placement. In shift mode ``scan_en`` is high and the SRAM chip enables are held low. The ASAP7 scan flop has only an inverted output, so the shifted data inverts at every flop of a chain, and the test program must account for it.
+
+Check harness
+=============
+
+``make handoff-check`` instantiates ``hdrp`` in a small top, reads the kit's technology LEF, the block's abstract and the model of one corner, links, and reads the SDC of one mode and that corner. It runs once for each of the four SDCs. It fails on a missing file, on any warning or error while the views are read, on a pin that the abstract, the model and the top do not all name, and on a missed budget. It builds nothing, and reads the views that are there.
+
+At route-3 all four sessions passed, and every interface met its budget. The closest were hold at FF on the reset and scan interface, 3.3 ps in ``func`` and 2.3 ps in ``shift``.
+
+``make handoff-check-selftest`` runs the harness on three broken copies of the views, and it failed on each for the expected reason.
+
+.. code-block:: text
+
+   handoff-check fails on pin: FAIL func slow: 1 pins of the Liberty view missing from the LEF: {pix_in_tdata[0]}
+   handoff-check fails on port: FAIL func slow: [WARNING STA-0366] port 'pix_in_tdata[40]' not found.
+   handoff-check fails on sdc: FAIL func slow: no file build/handoff-dev/hdrp/handoff_broken/sdc/hdrp_func_slow.sdc
+
+What was and was not checked
+============================
+
+We ran ``make handoff``, ``make handoff-check`` and ``make handoff-check-selftest`` on a copy of the final files of route-3, so as not to disturb the run's own folder. Each view was read back once.
+
+* The GDS was read by KLayout for its top cell, outline, layers, fill, SRAM cells and pin labels. We ran no DRC or LVS on the hand-off copy. The sign-off run of route-3 checked the run's GDS, from which the copy differs only by the two dropped layers.
+* The abstract was read by OpenROAD for its size, pins and obstructions. It has not been placed or routed in a chip.
+* Each model was read by OpenSTA for its cell, pins and arcs, and by the harness with the abstract and the SDC.
+* Each SDC was read by the harness only. The functional SDCs were also read once on the routed database, outside the make targets.
+* The SPEF was read with the routed netlist for its annotation. We did not compare its delays with sign-off's.
+* Both netlists were read and linked by OpenROAD. No LVS was run, since the kit has none.

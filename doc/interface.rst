@@ -305,6 +305,8 @@ Reset
 
 ``rst_n`` is sampled at the rising edge of ``clk``. It resets every register that holds control state, the configuration registers and the engine's history included, so the block comes out of any reset exactly as it does at power-up.
 
+``rst_n`` must be held low for at least three rising edges. The port handshake flops take the reset one edge after it is sampled, so after a pulse of one edge ``pix_in_tready`` can still be high in the first cycle after reset, and a beat taken then is lost. The table below holds for pulses of three edges or more.
+
 .. list-table::
    :header-rows: 1
 

@@ -380,6 +380,33 @@ Clocks, reset and modes
 * Clock gates are ``hdrp_clock_gate`` instances (an integrated clock gate whose test enable is ``scan_en``) on the histogram bins, the curve tables, the band accumulators, the engine's working registers and the configuration registers. Every gate whose registers have a reset value is also enabled by its unit's reset, so a reset always reaches them.
 * Full scan. Scan flops are swapped in and stitched into 16 chains by location after placement, with ``scan_in[15:0]`` and ``scan_out[15:0]`` declared in the RTL (outputs tied low there). Sixteen chains keep each chain under 800 flops up to 12,800 flops.
 
+Clock tree
+==========
+
+The tree builder makes a tree from ``clk`` to the 89 clock gates, a register tree for the 3,435 ungated registers, and a tree below each gate. The SRAMs' clock pins are taken off the net while it runs and then joined to the nearest leaf of the register tree, since the builder would give them a tree of their own that it does not balance against the registers. Its wires are estimated on M5 (19 ohm/um), where the tree is routed, and not at the platform's 51 ohm/um.
+
+Two steps around the builder keep the gated leaves short:
+
+* The placer leaves clock nets out, so a clock gate sits by its enable logic. In run route-3 the band accumulators' gates were up to 76 um from their registers. Each gate is moved to the centre of its registers before the tree is built.
+* The builder puts its buffers on the branch points of an H-tree over the sinks' bounding box, and clusters sinks only for clocks of 200 sinks or more. A band accumulator's 32 registers lie along the SRAM row, so in route-3 a leaf buffer landed up to 50 um from its ten registers, and the far pins saw a slow edge from the wire alone. Every leaf buffer is moved to the centre of its registers, and a leaf wider than 24 um (half perimeter of its registers) is cut in two until every part fits, each part with a copy of the leaf buffer on the same parent net.
+
+The clock-pin slew limit, 60 ps, holds at the typical corner, which repair did not look at before route-3. The tree stage and global route now report it against targets taken from route-3, where the worst leaf read 44.6 ps on placement estimates after the tree, 69.3 ps on global-route estimates and 64.9 ps once extracted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - rise to extraction seen in route-3
+     - target
+   * - clock tree (placement estimates)
+     - +20.3 ps on the worst leaf
+     - 38 ps
+   * - global route
+     - at most +2.2 ps on any leaf
+     - 55 ps, and the stage stops above it
+
+Hold is repaired at the tree stage and at global route with a margin of 20 ps at every corner. The registers of a gated clock are clocked through two more levels than the register tree, and the builder balances them only coarsely, so before repair the tree stage reads hold down to -56 ps at SS on scan paths from the register tree into the band accumulators. The margin costs about 8,400 hold buffers, 12% of the cells. Route-2 showed 4,800 at the same margin. We keep 20 ps because the fast corner's hold moves by several ps between global route and extraction, and the ECO after routing repairs anything under 5 ps with buffers that need new wires.
+
 Floorplan
 =========
 

@@ -311,10 +311,10 @@ $(HDRP_BUILD)/5_2_eco.odb: $(HDRP_BUILD)/stamps/eco
 	@grep -E "^eco" $(HDRP_BUILD)/logs/5_2_eco.log | tee $(HDRP_BUILD)/reports/eco_summary.txt
 
 $(HDRP_BUILD)/stamps/eco_route: $(HDRP_BUILD)/5_2_eco.odb FORCE
-	$(call stamp,$(HDRP_BUILD)/5_2_eco.odb flow/load.tcl flow/detail_route.tcl,$(ECO_ROUTE_ENV))
+	$(call stamp,$(HDRP_BUILD)/5_2_eco.odb flow/load.tcl flow/detail_route.tcl flow/eco_route.tcl,$(ECO_ROUTE_ENV))
 
 $(HDRP_BUILD)/5_3_eco_route.odb: $(HDRP_BUILD)/stamps/eco_route
-	$(call logged,$(HDRP_BUILD)/logs/5_3_eco_route.log,$(ECO_ROUTE_ENV) openroad -exit -no_splash -threads $(ROUTE_THREADS) flow/detail_route.tcl)
+	$(call logged,$(HDRP_BUILD)/logs/5_3_eco_route.log,$(ECO_ROUTE_ENV) openroad -exit -no_splash -threads $(ROUTE_THREADS) flow/eco_route.tcl)
 	@grep -E "^detailed route" $(HDRP_BUILD)/logs/5_3_eco_route.log | tee $(HDRP_BUILD)/reports/eco_route_summary.txt
 
 # FILL AND FINAL DATABASE

@@ -7,9 +7,9 @@ source flow/load.tcl
 set corner $::env(CORNERS)
 
 # ARCS ON THE ROUTED DATABASE
-# Measured as write_timing_model makes them: a check arc is the worst, over the registers that the port
-# reaches, of the data delay from the port against the capture clock's delay, plus the register's setup
-# or hold time. Clock-to-output arcs are measured at the SDC's loads, for the integration notes.
+# Each check arc is measured as write_timing_model makes it. It is the worst, over the registers that the
+# port reaches, of the data delay from the port against the capture clock's delay, plus the register's
+# setup or hold time. Clock-to-output arcs are measured at the SDC's loads, for the integration notes.
 proc port_margin {port edge delay} {
   set worst ""
   foreach path_end [find_timing_paths -${edge}_from [get_ports $port] -path_delay $delay -group_path_count 1000 \

@@ -16,7 +16,7 @@ foreach lib $::env(SLOW_LIBS) {
 
 # NETLIST
 # The SRAM's Liberty view has no supply pins, so the supply connections of the LVS netlist to the four
-# SRAMs are the one warning allowed; they are counted from the text instead.
+# SRAMs raise the one warning allowed, and they are counted from the text instead.
 utl::teeStringBegin
 read_verilog $netlist
 link_design hdrp

@@ -98,12 +98,13 @@ puts $out "# hdrp, mode $mode, corner $corner"
 puts $out [format "# Port delays count from the clock at the clk pin. They include the clock arrival at %s,\
   %.1f ps late and %.1f ps early, from which the block's budgets count, and the delay of the BUFx4 that the\
   committed constraints put before each input." $reference $late $early]
-set delay_pattern {^set_(input|output)_delay ([-0-9.]+) (.*) -(min|max) -add_delay -reference_pin \[get_pins \{[^\}]*\}\] }
+set delay_pattern {^set_(input|output)_delay ([-0-9.]+) (.*) -(min|max) -add_delay }
+set reference_pattern {-reference_pin \[get_pins \{[^\}]*\}\] }
 set port_pattern {(\[get_ports \{([^\}]*)\}\])$}
 set counts {}
 set drivers {}
 foreach line $lines {
-  if {[regexp $delay_pattern$port_pattern $line -> kind value clock side ports port]} {
+  if {[regexp $delay_pattern$reference_pattern$port_pattern $line -> kind value clock side ports port]} {
     set value [expr {$value + ($side eq "max" ? $late : $early) * ($kind eq "input" ? 1 : -1)}]
     if {$kind eq "input"} {
       set added [lindex [dict get $driver $port] [expr {$side eq "max" ? 0 : 1}]]

@@ -41,7 +41,7 @@ def cut(rect, hole):
 
 
 def shapes(lines):
-    # (section, layer, rect or None for a polygon) for every shape of the macro
+    # section, layer and rectangle of every shape, with None for a polygon
     section, layer = None, None
     for line in lines:
         words = line.split()
