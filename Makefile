@@ -30,6 +30,7 @@ power-sources: build/hdrp/2_floorplan.odb
 # Rebuilds every stage that changed, then runs the sign-off command and the project's own checks.
 SIGNOFF_CORES ?= 12
 
+# The run writes its figures to runs/signoff.csv, which later runs are held to.
 signoff: handoff
-	signoff run signoff/hdrp.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/hdrp.toml -j $(SIGNOFF_CORES) --record
 	$(MAKE) own-checks

@@ -54,11 +54,11 @@ Other targets:
 | `make cases` | regenerates the bench's cases in `tests/cases/` from the reference model |
 | `make synth`, `make floorplan`, `make place` | the flow stages, into `build/hdrp/` |
 | `make cts`, `make grt`, `make route` | clock tree, global route, detailed route |
-| `make eco` | ECO on the routed database: clock-pin slew at the typical corner, then SLVT swaps for setup |
+| `make eco` | ECO on the routed database: SLVT swaps for setup, then slew, capacitance and hold repair where still needed, with only the changed nets routed again |
 | `make final` | fill, GDS, extraction and final timing at the slow, fast and typical corners |
-| `make handoff` | hand-off views in `build/hdrp/handoff/`: GDS, LEF, netlist, SPEF, SDC and Liberty at both corners |
+| `make handoff` | hand-off views in `build/hdrp/handoff/` (GDS, abstract LEF, netlists, SPEF, SDC by mode and corner, Liberty at SS and FF), each read back once |
 | `make signoff` | everything above, then the sign-off command and the own checks (hours) |
-| `make own-checks` | scan shift through every chain, four-state reset simulation (Icarus), Vt mix, clock figures, and a self-test of each on broken inputs |
+| `make own-checks` | scan shift through every chain, four-state reset simulation (Icarus), Vt mix, clock figures, the ECO guards on planted faults, the hand-off views read together in a small top, and a self-test of each on broken inputs |
 | `make power-sources` | regenerates the sign-off feed points from the grid |
 
 Stages rerun only when the content of their inputs changes.
@@ -70,7 +70,8 @@ Stages rerun only when the content of their inputs changes.
 | `rtl/` | SystemVerilog, one module per file, top `hdrp` |
 | `tb/` | self-checking testbench |
 | `model/` | Python reference model and case generator |
-| `tests/cases/` | generated bench cases, and the floorplan check's planted faults |
+| `tests/cases/` | generated bench cases, and the planted faults of the floorplan check and the ECO guards |
+| `tests/handoff/` | the small top that reads the hand-off views |
 | `constraints/` | SDC for modes `func` and `shift` |
 | `flow/` | OpenROAD and Yosys stages, and `flow.mk` |
 | `signoff/` | sign-off configuration, locked limits, feed points and open items |
