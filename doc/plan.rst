@@ -405,7 +405,42 @@ The clock-pin slew limit, 60 ps, holds at the typical corner, which repair did n
      - at most +2.2 ps on any leaf
      - 55 ps, and the stage stops above it
 
-Hold is repaired at the tree stage and at global route with a margin of 20 ps at every corner. The registers of a gated clock are clocked through two more levels than the register tree, and the builder balances them only coarsely, so before repair the tree stage reads hold down to -56 ps at SS on scan paths from the register tree into the band accumulators. The margin costs about 8,400 hold buffers, 12% of the cells. Route-2 showed 4,800 at the same margin. We keep 20 ps because the fast corner's hold moves by several ps between global route and extraction, and the ECO after routing repairs anything under 5 ps with buffers that need new wires.
+Hold is repaired at the tree stage and at global route with a margin of 20 ps at every corner. The registers of a gated clock are clocked through two more levels than the register tree, and the builder balances them only coarsely, so before repair the tree stage reads hold down to -56 ps at SS on scan paths from the register tree into the band accumulators. The margin costs about 8,400 hold buffers, 12% of the cells, against 4,800 at the same margin in route-2. With it, hold at FF read +10.3 ps at global route and +11.4 ps once extracted in route-4, in both modes. A smaller margin has not been tried. The ECO after routing repairs anything under 5 ps, with buffers that need new wires.
+
+Repair margins
+==============
+
+.. list-table::
+   :header-rows: 1
+
+   * - margin
+     - stages
+     - value
+     - reason
+   * - setup
+     - clock tree, global route
+     - 5 ps
+     - Setup moved between global route and extraction by -12.5 ps in route-3 and +5.3 ps in route-4. The ECO closes what is left after extraction with swaps that keep every wire.
+   * - setup
+     - ECO, on extracted wires
+     - 15 ps
+     - SLVT swaps continue until the worst path has 15 ps, which leaves room for an incremental ECO route and for the chip's flat timing.
+   * - hold
+     - clock tree, global route
+     - 20 ps
+     - See *Clock tree*.
+   * - hold
+     - ECO, on extracted wires
+     - 5 ps
+     - Parasitics are final there. The chip's flat timing can read a block's hold a few ps worse than the block alone, so the margin is not zero.
+   * - slew and capacitance
+     - global route
+     - 15%
+     - Without it, some loads of 45-pin nets ended up to 12% over the slew limit after detailed routing.
+   * - slew and capacitance
+     - ECO, on extracted wires
+     - 5%
+     - Only pins still over a limit at some corner are repaired.
 
 Floorplan
 =========

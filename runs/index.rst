@@ -57,3 +57,13 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - 0
      - 67,790
      - 8,428
+   * - :doc:`route-4 <route-4>`
+     - ``e7177ca``
+     - sign-off (PASS), release 1.0
+     - +23.6
+     - 0
+     - +11.4 (FF)
+     - 0
+     - 0
+     - 68,072
+     - 8,449

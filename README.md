@@ -2,42 +2,53 @@
 
 HDRP takes 10-bit PQ Y'CbCr 4:2:2 video (BT.2020, narrow range) at two pixels per clock on a 40-bit AXI4-Stream, maps it to 10-bit SDR 4:2:0 with per-frame luma and chroma curves, and sends each frame's parameters and statistics on a 32-bit metadata stream. It is one flat ASAP7 block at 1.125 GHz (888 ps) with four 256x128 SRAMs as the chroma line buffer, sized for one 8K60 program.
 
-<img src="doc/img/layout.png" width="420" alt="routed layout">
+**Release 1.0.** Signed off: `make signoff` on a clean checkout gives SIGNOFF PASS on hdrp (27 checks passed, none open) and every own check passes. The figures below are from that run, route-4, on flow commit `fc6e9d7` (RTL `e7177ca`).
 
-Routed layout of run route-3 (RTL `e7177ca`): histogram region north-west, curve file above the SRAM row, keep-out south-west.
+<img src="doc/img/layout.png" width="600" alt="routed layout of route-4">
 
-**Status: not signed off.** The full design is routed to GDS at 888 ps, and the sign-off command passes 26 checks on it, `rtl` included. Two checks are open and listed in `signoff/pending`: clock-pin slew at the typical corner (74.5 ps against 60 on one gated-clock leaf) and data-pin slew at the fast corner (11 pins 0.8% over the Liberty limit). Both came from the ECO's second detailed route in run route-3.
+Routed layout of run route-4. Pixels enter on the west edge and SDR leaves on the east edge. The histogram region (north-west) and the curve file (above the SRAM row) are the two register-file regions, the four SRAMs stand in a row on the south edge, and the process-monitor keep-out is the hatched square in the south-west corner. Cells are coloured by unit, and grey cells are buffers, the clock tree and the top's own registers.
 
 **RTL freeze** was declared at commit `4854143`. From there on, an RTL change needs a reason from a report, a review or a failing test, given in its commit message. One change has been made since: `meta_out_tuser` (commit `e7177ca`), from case 17 of the design review.
 
 ## Targets
 
-Figures are from the sign-off run of route-3 (RTL `e7177ca`, flow `e8b1d2e`) unless the source says otherwise. Slack is after extraction, with 5% OCV derates and the specification's uncertainty.
+Slack is after extraction, with 5% OCV derates and the specification's uncertainty. Every figure is from the sign-off run of route-4 unless the source says otherwise.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| setup, SS 0.63 V 100 C, mode func | 888 ps | +20.3 ps | route-3 |
-| hold, fast corner | met | +0.3 ps (FF, shift), +10.0 ps (SS) | route-3 |
-| scan shift, 100 MHz | met | setup +6.5 ns, hold +0.3 ps | route-3 |
-| throughput | 2.0 pixels per cycle | 2.0 | bench `workload` |
-| parameter load | at most 4,000 cycles | 600 (N = 17) | bench `workload` |
-| luma latency | at most 8 cycles | 7 | bench `workload` |
-| chroma latency | at most 12 cycles | 7 | bench `workload` |
-| placed cells | about 50,000 | 67,790 (N = 17; 58,743 at synthesis) | route-3 |
-| Vt mix | SLVT at most 32% of cells | 0.2% | route-3, `make check-vt` |
-| outline | 1.3:1 from 52% utilization | 186.8 x 143.6 um die, 55.7% after repair | route-3 |
-| clock tree | clock-pin slew at TT at most 60 ps | latency 334 ps (SS) and 204 ps (FF), skew 78 ps (SS); slew 74.5 ps at TT, open | route-3 |
-| keep-out | south-west square, one fifth of the height | no cells, rows or M1-M3 shapes, routed wires included | route-3, `scripts/check_floorplan.py` |
-| register-file regions | each at most a fifth of the core | curve file 2.5%, histogram 9.8% | route-3, `scripts/check_floorplan.py` |
-| pin edges | pixel west, SDR east, metadata north | as specified | `make check-floorplan` |
-| routing layers | M1 to M7 | nothing above M7, 0 router violations | route-3 |
-| static IR drop | at most 3% per rail | 1.03% worst rail (SRAM macro power included) | route-3 |
-| power, workload at TT | | 42.1 mW, of which 28.6 mW in the SRAMs | route-3 |
-| DRC and LVS | clean | 0 violations; LVS traced to cell pins | route-3 |
-| coverage and mutants | 90% lines and branches; mutant bars | 100% lines, 100% branches; 90% and 90% of mutants | route-3 |
-| SIGNOFF PASS | | FAIL on `clocks` and `electrical` (slew), both open | route-3 |
+| setup, SS 0.63 V 100 C, mode func | 888 ps | +23.6 ps | route-4 |
+| hold, fast corner | met | +11.4 ps (FF, func and shift), +15.3 ps (SS) | route-4 |
+| scan shift, 100 MHz | met | setup +6.5 ns, hold +11.4 ps | route-4 |
+| throughput | 2.0 pixels per cycle | 2.0 | bench `workload`, route-4 |
+| parameter load | at most 4,000 cycles | 600 (N = 17) | bench `workload`, route-4 |
+| luma latency | at most 8 cycles | 7 | bench `workload`, route-4 |
+| chroma latency | at most 12 cycles | 7 | bench `workload`, route-4 |
+| placed cells | about 50,000 | 68,072 (N = 17; 58,743 at synthesis) | route-4 |
+| Vt mix | SLVT at most 32% of cells | 0.1% (95 cells), the rest LVT | route-4, `make check-vt` |
+| outline | 1.3:1, fixed at freeze, die at most 26,831 um2 | 186.786 x 143.640 um (26,830 um2), 55.8% utilization after repair | route-4 |
+| clock tree | clock-pin slew at TT at most 60 ps | 39.4 ps; latency 334 ps (SS) and 205 ps (FF), skew 62 ps (SS) | route-4 |
+| port register skew | at most 5% of the period | 35.2 ps at SS, limit 44.4 | route-4 |
+| keep-out | south-west square, one fifth of the height | no cells, rows or M1-M3 shapes, routed wires included | route-4, `scripts/check_floorplan.py` |
+| register-file regions | each at most a fifth of the core | curve file 2.5%, histogram 9.8% | route-4, `make check-floorplan` |
+| pin edges | pixel west, SDR east, metadata north | as specified | route-4, `make check-floorplan` |
+| routing layers | M1 to M7 | nothing above M7, 0 router violations | route-4 |
+| static IR drop | at most 3% per rail | 0.98% (VDD), 0.98% (VSS) | route-4 |
+| power, workload at TT | | 42.3 mW, of which 28.6 mW in the SRAMs | route-4 |
+| DRC and LVS | clean | 0 violations; LVS passed | route-4 |
+| coverage and mutants | 90% lines and branches; mutant bars | 100% lines and branches; 93.3% of all mutants, 95% of control | route-4 |
+| SIGNOFF PASS | | PASS | route-4 |
 
 The SRAM has a single typical timing and power view, so slack on paths through it and the SRAM's power are estimates.
+
+## Open items
+
+Nothing is open in `signoff/pending`. These are known and left as they are:
+
+* Seven mutants survive across the two draws (seeds 1 and 2). Each changes nothing at the ports at N = 17, for the reasons given in `tb/README.md`. Three survivors of earlier runs are now caught.
+* The block needs a reset of at least three edges (*HDRP interface*, Reset). After a pulse of one edge, a pixel beat offered in the first cycle after reset is taken and lost.
+* Hold repair at the tree stage inserts about 8,400 buffers (12% of the cells), because the tree builder balances the gated clocks against the register tree only coarsely. See the plan, *Clock tree*.
+* The ECO's incremental route was not needed in route-4. It was tried on route-3's database, where the router needs a restart on a pin with no access point (run record route-4).
+* The DRC deck ran on the windows that the sign-off command samples.
 
 ## Using it
 
