@@ -4,7 +4,7 @@ Integration notes
 
 HDRP is delivered as one hard block for the chip's top level. These notes list what the block assumes of the chip around it, the views that the chip team receives and how we checked them. Ports, registers and packet formats are in *HDRP interface*, and the design itself in *HDRP pre-processor: design plan*.
 
-Every figure below names the run that made it. The figures are from run route-3 and will be refreshed after the next run.
+Every figure below names the run that made it. The figures are from run route-4, the run of release 1.0 (flow commit ``fc6e9d7``, RTL ``e7177ca``).
 
 Figures for the chip
 ====================
@@ -17,45 +17,45 @@ Figures for the chip
      - source
    * - pixels per cycle
      - 2.0
-     - bench ``workload``, sign-off run of route-3
+     - bench ``workload``, sign-off run of route-4
    * - luma latency
      - 7 cycles
-     - bench ``workload``, sign-off run of route-3
+     - bench ``workload``, sign-off run of route-4
    * - chroma latency
      - 7 cycles
-     - bench ``workload``, sign-off run of route-3
+     - bench ``workload``, sign-off run of route-4
    * - parameter load
      - 600 cycles (N = 17)
-     - bench ``workload``, sign-off run of route-3
+     - bench ``workload``, sign-off run of route-4
    * - threshold-voltage mix
-     - LVT 67,650 cells (99.8%), SLVT 140 (0.2%), other 0
-     - routed database of route-3, ``make check-vt`` (taps, fill and SRAMs not counted)
+     - LVT 67,977 cells (99.9%), SLVT 95 (0.1%), other 0
+     - routed database of route-4, ``make check-vt`` (taps, fill and SRAMs not counted)
    * - clock insertion delay at SS
-     - mean 334.1 ps at the registers, 296.7 to 374.7 ps
-     - final report of route-3
+     - mean 334.0 ps at the registers, 315.5 to 377.0 ps
+     - final report of route-4
    * - clock insertion delay at FF
-     - mean 204.3 ps at the registers, 181.2 to 231.5 ps
-     - final report of route-3
+     - mean 204.6 ps at the registers, 190.7 to 239.5 ps
+     - final report of route-4
    * - clock skew at the registers
-     - 78.0 ps at SS, 50.4 ps at FF
-     - final report of route-3
+     - 61.5 ps at SS, 48.8 ps at FF
+     - final report of route-4
    * - skew of the port registers
-     - 38.8 ps at SS, at most 44.4 allowed
-     - sign-off run of route-3
+     - 35.2 ps at SS, at most 44.4 allowed
+     - sign-off run of route-4
    * - SRAM clock latency
-     - 348.7 to 365.7 ps at SS, 211.1 to 226.3 ps at FF
-     - final report of route-3
+     - 355.7 to 371.4 ps at SS, 219.3 to 232.1 ps at FF
+     - final report of route-4
    * - power at the workload, TT
-     - 42.1 mW, of which 28.6 mW in the SRAMs and 0.6 mW leakage
-     - sign-off run of route-3
+     - 42.3 mW, of which 28.6 mW in the SRAMs and 0.6 mW leakage
+     - sign-off run of route-4
    * - static IR drop, VDD
-     - 0.82% (5.7 mV), at most 3%
-     - sign-off run of route-3
+     - 0.98% (6.9 mV), at most 3%
+     - sign-off run of route-4
    * - static IR drop, VSS
-     - 1.03% (7.2 mV), at most 3%
-     - sign-off run of route-3
+     - 0.98% (6.8 mV), at most 3%
+     - sign-off run of route-4
 
-The insertion delays above count from a ``BUFx4_ASAP7_75t_L`` that the committed constraints put on ``clk``, which takes 21 to 24 ps at SS. From the pin, the Liberty models give a clock tree path of 264.9 to 355.6 ps at SS and 167.3 to 225.2 ps at FF, without on-chip variation (route-3). The SRAM has a single typical view, so its power, and the timing of paths through it, are estimates.
+The insertion delays above count from a ``BUFx4_ASAP7_75t_L`` that the committed constraints put on ``clk``, which takes 21 to 24 ps at SS in the final report of route-4. From the pin, the Liberty models give a clock tree path of 284.7 to 357.0 ps at SS and 177.3 to 234.2 ps at FF, without on-chip variation (route-4). The SRAM has a single typical view, so its power, and the timing of paths through it, are estimates.
 
 Views
 =====
@@ -100,12 +100,12 @@ Each model is written by ``write_timing_model`` in a session that loads its own 
 We take three steps beyond the tool's defaults.
 
 * Port drivers are left out, or the tool would count the driver of ``clk`` into every arc.
-* The constraints' 4 fF port loads are taken off, and the parasitics read again, before the model is written. With the loads on, the model counted each output's load twice and gave clock-to-output 11 ps too long at SS. Each output now has the port wire inside the block as its pin capacitance (1.1 fF on ``sdr_out_tvalid``).
-* The tool writes its setup and hold arcs without the derates, and a chip's derates reach delay arcs only. We measure every check arc on the routed database with the block's derates (5% on cells and wires, 10% on the SRAM), after the same arc measured without derates has matched the tool's value to 0.05 ps, and write the derated value into the model. At route-3 this added up to 31.6 ps of setup and 24.9 ps of hold at SS.
+* The constraints' 4 fF port loads are taken off, and the parasitics read again, before the model is written. With the loads on, the model counted each output's load twice. On route-3's database this gave clock-to-output 11 ps too long at SS. Route-4 wrote no model with the loads on, so we have no route-4 figure for this. Each output now has the port wire inside the block as its pin capacitance (0.25 fF on ``sdr_out_tvalid`` at route-4).
+* The tool writes its setup and hold arcs without the derates, and a chip's derates reach delay arcs only. We measure every check arc on the routed database with the block's derates (5% on cells and wires, 10% on the SRAM), after the same arc measured without derates has matched the tool's value to 0.05 ps, and write the derated value into the model. At route-4 this added up to 31.8 ps of setup and 26.8 ps of hold at SS.
 
 The delay arcs stay nominal. The chip applies its own derates to them, as the hand-off SDC does with 5%.
 
-The table compares three arcs of each model with the routed database at the same corner, for the constraints' 4 fF load. The database's arcs were measured in the session that wrote the model, and the model's in the check harness (route-3). Falling edges differ by the same amounts.
+The table compares three arcs of each model with the routed database at the same corner, for the constraints' 4 fF load. The database's arcs were measured in the session that wrote the model, and the model's in the check harness (route-4). Falling edges differ by the same amounts.
 
 .. list-table::
    :header-rows: 1
@@ -118,45 +118,45 @@ The table compares three arcs of each model with the routed database at the same
      - model, nominal
    * - ``clk`` to ``sdr_out_tvalid``
      - SS
-     - 466.7 ps
-     - 465.8 ps
-     - 444.5 ps
-     - 443.6 ps
+     - 514.1 ps
+     - 513.8 ps
+     - 489.6 ps
+     - 489.3 ps
    * - ``clk`` to ``meta_out_tdata[0]``
      - SS
-     - 443.3 ps
-     - 442.9 ps
-     - 422.2 ps
-     - 421.8 ps
+     - 449.1 ps
+     - 448.2 ps
+     - 427.7 ps
+     - 426.8 ps
    * - setup of ``pix_in_tdata[0]``
      - SS
-     - -157.6 ps
-     - -157.6 ps
-     - -177.2 ps
-     - -177.2 ps (as written by the tool)
+     - -148.6 ps
+     - -148.6 ps
+     - -169.6 ps
+     - -169.6 ps (as written by the tool)
    * - ``clk`` to ``sdr_out_tvalid``
      - FF
-     - 274.2 ps
-     - 273.3 ps
-     - 261.1 ps
-     - 260.3 ps
+     - 294.4 ps
+     - 294.2 ps
+     - 280.4 ps
+     - 280.1 ps
    * - ``clk`` to ``meta_out_tdata[0]``
      - FF
-     - 262.0 ps
-     - 261.5 ps
-     - 249.5 ps
-     - 249.1 ps
+     - 270.6 ps
+     - 269.7 ps
+     - 257.7 ps
+     - 256.9 ps
    * - setup of ``pix_in_tdata[0]``
      - FF
-     - -110.3 ps
-     - -110.3 ps
-     - -122.3 ps
-     - -122.3 ps (as written by the tool)
+     - -106.8 ps
+     - -106.8 ps
+     - -119.6 ps
+     - -119.6 ps (as written by the tool)
 
 The chip team should know four limits of the models.
 
 * Each output has one delay for each edge, taken from its latest path. The chip's hold check at an output uses it too.
-* The check arcs assume an ideal edge at the input. With the committed drivers' slew on the block's own netlist, input setup slack at SS reads up to 10 ps lower than the models give, and hold slack up to 8 ps higher (route-3).
+* The check arcs assume an ideal edge at the input. With the committed drivers' slew on the block's own netlist, input setup slack at SS reads lower than the models give, and hold slack higher. We measured the size of this on route-3 only, and have no route-4 figure for it.
 * ``VDD`` and ``VSS`` stand in the models as plain input pins with no capacitance.
 * Paths through the SRAM rest on its single typical view.
 
@@ -168,12 +168,12 @@ The committed constraints count each port budget from the clock at a reference r
 Each port delay takes in three things.
 
 * The budget of *HDRP interface*, for example 445 ps for the pixel input.
-* The reference register's clock arrival from the pin, late for ``-max`` and early for ``-min``, as the timer takes it. At route-3 this was 330.0 and 287.4 ps at SS, and 207.1 and 180.5 ps at FF.
-* For an input, the delay of the ``BUFx4_ASAP7_75t_L`` that the committed constraints put in front of the pin, since their budget counts to that driver's input. At route-3 this added 0 to 24.4 ps at SS and 0 to 10.4 ps at FF. The driver's slew becomes the input's transition.
+* The reference register's clock arrival from the pin, late for ``-max`` and early for ``-min``, as the timer takes it. At route-4 this was 329.9 and 287.5 ps at SS, and 206.9 and 181.5 ps at FF.
+* For an input, the delay of the ``BUFx4_ASAP7_75t_L`` that the committed constraints put in front of the pin, since their budget counts to that driver's input. At route-4 this added 0 to 26.4 ps at SS and 0 to 12.0 ps at FF. The driver's slew becomes the input's transition.
 
 The clock at the pin is ideal, the 4 fF loads and the 5% derates stay, and the SRAM's own 10% derates are left out, since no SRAM cell is loaded with the block's views alone. Each SDC reads with no warning in a session with the abstract and the model alone.
 
-We read the functional SDC of each corner once on the routed database of route-3, in a session of our own outside the make targets, and compared the worst slack of each interface with the committed constraints. The hand-off SDC gave the same slack within 5.6 ps at SS and 1.4 ps at FF. The harness, reading the models in place of the netlist, came within 9.1 ps of the committed constraints.
+We read the functional SDC of each corner once on the routed database of route-3, in a session of our own outside the make targets, and compared the worst slack of each interface with the committed constraints. We did not repeat this reading on route-4, so we have no route-4 figure for the hand-off SDC on the routed database. At route-4 the harness, reading the models in place of the netlist, came within 11.4 ps of the committed constraints.
 
 .. list-table::
    :header-rows: 1
@@ -184,34 +184,34 @@ We read the functional SDC of each corner once on the routed database of route-3
      - committed constraints, netlist, FF
      - hand-off SDC, model, FF
    * - pixel input, setup and hold
-     - 33.2, 41.0
-     - 38.2, 38.5
-     - 193.3, 17.5
-     - 195.7, 16.9
+     - 29.4, 44.0
+     - 40.8, 40.1
+     - 197.6, 18.2
+     - 201.7, 17.6
    * - SDR output, setup and hold
-     - 67.2, 50.7
-     - 76.2, 48.7
-     - 256.4, 20.5
-     - 260.5, 18.9
+     - 60.9, 54.2
+     - 70.8, 53.1
+     - 254.4, 20.2
+     - 259.3, 19.7
    * - metadata output, setup and hold
-     - 31.5, 47.5
-     - 40.6, 45.4
-     - 222.8, 8.8
-     - 226.8, 7.3
+     - 45.2, 58.1
+     - 54.4, 57.2
+     - 222.5, 28.9
+     - 227.1, 28.7
    * - reset and scan, setup and hold
-     - 72.2, 10.0
-     - 73.1, 8.0
-     - 212.8, 4.7
-     - 213.8, 3.3
+     - 114.7, 15.3
+     - 114.2, 13.6
+     - 245.8, 12.6
+     - 245.6, 12.2
 
-Each row takes the interface's inputs and outputs together, so the SDR and metadata setup figures come from ``sdr_out_tready`` and ``meta_out_tready``. The committed figures at SS are those of the sign-off run of route-3, which gave 72.2 ps of output setup at ``scan_out[7]`` and 10.0 ps of hold at ``scan_in[2]``.
+Each row takes the interface's inputs and outputs together, so the SDR and metadata setup figures come from ``sdr_out_tready`` and ``meta_out_tready``. The committed figures at both corners are those of the sign-off run of route-4, which gave 114.7 ps of output setup at ``scan_out[7]`` and 15.3 ps of hold at ``scan_in[9]`` at SS. The hand-off figures are those of the harness in the same run.
 
 Abstract and keep-out
 =====================
 
-``write_abstract_lef -bloat_occupied_layers`` covers every layer that the block uses with one rectangle over the whole block. At route-3 that was M1 to M7 and the four implant layers, and it closed the keep-out to the process monitor. Without bloat, it also writes the floorplan's own M1 to M3 obstructions, which keep the block's router out of the keep-out.
+``write_abstract_lef -bloat_occupied_layers`` covers every layer that the block uses with one rectangle over the whole block. At route-4 that was M1 to M7 and the four implant layers, and it closed the keep-out to the process monitor. Without bloat, it also writes the floorplan's own M1 to M3 obstructions, which keep the block's router out of the keep-out.
 
-We cut the keep-out out of the obstructions on M1, M2, M3 and the implant layers, and leave M4 to M7 covered. The cut is checked against a second abstract, written without bloat and without the floorplan's obstructions, which shows no shape of the block on those layers in the keep-out. The block's M5 to M7 supply straps and via landings do run over it.
+We cut the keep-out out of the obstructions on M1, M2, M3 and the implant layers, and leave M4 to M7 covered. The cut is checked against a second abstract, written without bloat and without the floorplan's obstructions, which shows no shape of the block on those layers in the keep-out. At route-4 the block's M5 to M7 supply straps and via landings do run over it, and so do signal wires of 37 nets on M4 to M6.
 
 .. list-table::
    :header-rows: 1
@@ -242,7 +242,7 @@ The chip reaches the monitor on M1 to M3 from the south or west edge, across the
 Pins
 ====
 
-Every signal pin is a 0.024 x 0.084 um shape on the die edge. The ranges are those of the pin centres along the edge, from the abstract of route-3.
+Every signal pin is a 0.024 x 0.084 um shape on the die edge. The ranges are those of the pin centres along the edge, from the abstract of route-4.
 
 .. list-table::
    :header-rows: 1
@@ -278,11 +278,11 @@ The supply pins are 17 vertical M7 straps for each rail, 0.544 um wide, from y =
 GDS, netlist and parasitics
 ===========================
 
-The GDS is the routed GDS of the run, with two layers dropped. The GDS writer put the DEF's blockage over the keep-out on 31/0 and two region boxes on 32/0. The kit defines neither layer, so the chip's merge would take them for drawn layers. The read-back found one top cell ``hdrp`` of 186.786 x 143.640 um, 38 layers all defined by the kit, metal on M1 to M7 and nothing above, 320,503 fill cells, 3,848 taps, and a label for each of the abstract's 163 pins.
+The GDS is the routed GDS of the run, with two layers dropped. The GDS writer put the DEF's blockage over the keep-out on 31/0 and two region boxes on 32/0. The kit defines neither layer, so the chip's merge would take them for drawn layers. The read-back at route-4 found one top cell ``hdrp`` of 186.786 x 143.640 um, 38 layers all defined by the kit, metal on M1 to M7 and nothing above, 320,023 fill cells, 3,851 taps, and a label for each of the abstract's 163 pins.
 
-``hdrp.v`` is the routed netlist as the flow writes it. It has no supply pins, and taps and fill are left out. ``hdrp_lvs.v`` is written by ``write_verilog -include_pwr_gnd`` from the same database, with ``VDD`` and ``VSS`` on all 67,794 instances, and is the one for LVS. Taps and fill are left out of it too. The kit's fill cells have no active layer, and its tap holds only the well tie. The kit has no LVS deck, so we have not run LVS with this netlist. The SRAM's Liberty view has no supply pins, so timing tools warn on the eight supply connections of the SRAMs in ``hdrp_lvs.v``.
+``hdrp.v`` is the routed netlist as the flow writes it. It has no supply pins, and taps and fill are left out. ``hdrp_lvs.v`` is written by ``write_verilog -include_pwr_gnd`` from the same database, with ``VDD`` and ``VSS`` on all 68,076 instances at route-4, and is the one for LVS. Taps and fill are left out of it too. The kit's fill cells have no active layer, and its tap holds only the well tie. The kit has no LVS deck, so we have not run LVS with this netlist. The SRAM's Liberty view has no supply pins, so timing tools warn on the eight supply connections of the SRAMs in ``hdrp_lvs.v``.
 
-The kit has one set of extraction rules, so ``hdrp.spef`` serves both corners. Read with ``hdrp.v``, it annotates every driver that has a load. The 576 driver pins without one are the clock tree's dummy loads and unused SRAM outputs.
+The kit has one set of extraction rules, so ``hdrp.spef`` serves both corners. Read with ``hdrp.v``, it annotates every driver that has a load. The 583 driver pins without one at route-4 are the clock tree's dummy loads and unused SRAM outputs.
 
 Supply
 ======
@@ -291,7 +291,7 @@ The block has one supply, ``VDD`` and ``VSS``, at 0.7 V nominal. Nothing is draw
 
 We assume the chip's M8 straps run horizontally over the block, each rail every 21.6 um, ``VDD`` at y = 5.4 um and ``VSS`` 10.8 um above it. The block is fed only where those straps cross its M7 straps of the same net, at 119 points for ``VDD`` and 102 for ``VSS``. The static drop analysis of sign-off uses exactly those crossings as ideal sources.
 
-The requirement of at most 3% drop per rail holds for the block alone, below the M8 crossings. The chip's own drop from its bumps to M8 comes on top, and the chip team shares out its budget between the levels. At route-3 the block used 0.82% on ``VDD`` and 1.03% on ``VSS``.
+The requirement of at most 3% drop per rail holds for the block alone, below the M8 crossings. The chip's own drop from its bumps to M8 comes on top, and the chip team shares out its budget between the levels. At route-4 the block used 0.98% on ``VDD`` and 0.98% on ``VSS``.
 
 Each SRAM is counted at 4 mW in the drop analysis, added to its own Liberty power. That is slightly more than the requirement's 4 mW per SRAM, and we keep it so.
 
@@ -329,7 +329,7 @@ Budgets count from the mean clock arrival at the block's registers. Every port h
 Keep-out
 ========
 
-The south-west corner of the block holds a square keep-out for the chip's process monitor, one fifth of the block height on a side, 29.160 um from (2.160, 2.160) um at route-3. The block places no cells there and draws no M1 to M3 shapes, so the chip can place the monitor there and route to it on M1 to M3. The abstract leaves it open, as described under *Abstract and keep-out*.
+The south-west corner of the block holds a square keep-out for the chip's process monitor, one fifth of the block height on a side, 29.160 um from (2.160, 2.160) um at route-4. The block places no cells there and draws no M1 to M3 shapes, so the chip can place the monitor there and route to it on M1 to M3. The abstract leaves it open, as described under *Abstract and keep-out*.
 
 Scan
 ====
@@ -341,24 +341,24 @@ Check harness
 
 ``make handoff-check`` instantiates ``hdrp`` in a small top, reads the kit's technology LEF, the block's abstract and the model of one corner, links, and reads the SDC of one mode and that corner. It runs once for each of the four SDCs. It fails on a missing file, on any warning or error while the views are read, on a pin that the abstract, the model and the top do not all name, and on a missed budget. It builds nothing, and reads the views that are there.
 
-At route-3 all four sessions passed, and every interface met its budget. The closest were hold at FF on the reset and scan interface, 3.3 ps in ``func`` and 2.3 ps in ``shift``.
+At route-4 all four sessions passed, and every interface met its budget. The closest were hold at FF on the reset and scan interface, 12.2 ps in ``func`` and 9.8 ps in ``shift``.
 
-``make handoff-check-selftest`` runs the harness on three broken copies of the views, and it failed on each for the expected reason.
+``make handoff-check-selftest`` runs the harness on three broken copies of the views. At route-4 it failed on each for the expected reason.
 
 .. code-block:: text
 
    handoff-check fails on pin: FAIL func slow: 1 pins of the Liberty view missing from the LEF: {pix_in_tdata[0]}
    handoff-check fails on port: FAIL func slow: [WARNING STA-0366] port 'pix_in_tdata[40]' not found.
-   handoff-check fails on sdc: FAIL func slow: no file build/handoff-dev/hdrp/handoff_broken/sdc/hdrp_func_slow.sdc
+   handoff-check fails on sdc: FAIL func slow: no file build/hdrp/handoff_broken/sdc/hdrp_func_slow.sdc
 
 What was and was not checked
 ============================
 
-We ran ``make handoff``, ``make handoff-check`` and ``make handoff-check-selftest`` on a copy of the final files of route-3, so as not to disturb the run's own folder. Each view was read back once.
+At route-4, ``make signoff`` ran ``make handoff`` on the run's own final files, in the run's own clone, before the sign-off command. It ran ``make handoff-check`` and ``make handoff-check-selftest`` among the own checks afterwards. Each view was read back once.
 
-* The GDS was read by KLayout for its top cell, outline, layers, fill, SRAM cells and pin labels. We ran no DRC or LVS on the hand-off copy. The sign-off run of route-3 checked the run's GDS, from which the copy differs only by the two dropped layers.
+* The GDS was read by KLayout for its top cell, outline, layers, fill, SRAM cells and pin labels. We ran no DRC or LVS on the hand-off GDS. The sign-off run of route-4 checked the run's GDS, from which the hand-off GDS differs only by the two dropped layers.
 * The abstract was read by OpenROAD for its size, pins and obstructions. It has not been placed or routed in a chip.
 * Each model was read by OpenSTA for its cell, pins and arcs, and by the harness with the abstract and the SDC.
-* Each SDC was read by the harness only. The functional SDCs were also read once on the routed database, outside the make targets.
+* At route-4 each SDC was read by the harness only. At route-3 the functional SDCs were also read once on the routed database, outside the make targets. We did not repeat that reading on route-4.
 * The SPEF was read with the routed netlist for its annotation. We did not compare its delays with sign-off's.
 * Both netlists were read and linked by OpenROAD. No LVS was run, since the kit has none.
