@@ -31,6 +31,6 @@ power-sources: build/hdrp/2_floorplan.odb
 SIGNOFF_CORES ?= 12
 
 # The run writes its figures to runs/signoff.csv, which later runs are held to.
-signoff: handoff
+signoff: final handoff
 	signoff run signoff/hdrp.toml -j $(SIGNOFF_CORES) --record
 	$(MAKE) own-checks

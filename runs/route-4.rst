@@ -2,7 +2,11 @@
 route-4: short gated-clock leaves, release 1.0 run
 =====================================================
 
-The fourth routed database and the run of release 1.0. The RTL is unchanged from route-3 (``e7177ca``). The flow is that of commit ``fc6e9d7``. The run started from a clean clone with an empty ``build/`` and ran ``make signoff``, which builds every stage, writes and reads back the hand-off views, runs the sign-off command with ``--record`` (12 cores) and then the own checks. The sign-off command gave SIGNOFF PASS, and every own check passed.
+The fourth routed database and the run of release 1.0. The RTL is unchanged from route-3 (``e7177ca``). The flow is that of commit ``fc6e9d7``. The run started from a clean clone with an empty ``build/`` and ran ``make signoff`` once, which builds every stage, writes and reads back the hand-off views, runs the sign-off command with ``--record`` (12 cores) and then the own checks. It took 1 h 45 min, of which 66 min to the final database. The sign-off command gave SIGNOFF PASS, and every own check passed.
+
+The run's ``make signoff`` did not draw the layout picture, because the target then depended on the hand-off views alone and not on ``final``. The picture above was drawn afterwards in the same checkout with ``make build/hdrp/reports/final.png``, which rebuilt nothing else, and ``make signoff`` now depends on ``final`` too.
+
+An earlier clone had been built the same way in two steps: ``make final`` at commit ``138b201``, whose stages up to the final database differ only in the ECO route's script, then ``make signoff`` after moving the clone to ``fc6e9d7``. Every figure of its sign-off run is the same as this run's, the RTL simulation time aside.
 
 .. image:: img/route-4.png
    :width: 600
@@ -72,7 +76,14 @@ We tried the incremental path of the ECO on route-3's routed database, with a ho
 
    [ERROR DRT-1231] Pin u_stats.g_bin\[43\].bin_count\[3\]$_SDFF_PP0_/SE does not have access point
 
-Running the router's pin access again first did not change this, and the pin keeps a preferred access point in the database. The ECO route stage therefore takes the wires off the named pin's net and starts the router again, up to five times. The second attempt went past the point of failure. The log of route-3's incremental attempt, with its 1.7 million violations, was not kept, so that figure could not be traced to a cause.
+Running the router's pin access again first did not change this, and the pin keeps a preferred access point in the database. The ECO route stage therefore takes the wires off the named pin's net and starts the router again, up to five times. The second attempt passed that point and ran two passes (1,516 and then 903 violations), then stopped in the third on another pin that the ECO had not touched:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin cfg_band_limit\[147\]$_SDFFE_PP1P_/SI does not have access point
+   detailed route: no access point on cfg_band_limit\[147\]$_SDFFE_PP1P_/SI, wires taken off net9585, attempt 3
+
+Each attempt starts the router from its first pass, about ten minutes at 8 threads, so this is no cheaper than routing the whole block. As it stands, the router cannot route only what the ECO changed on this database. In route-4 the ECO needed no new wires, so the question did not arise. The log of route-3's incremental attempt, with its 1.7 million violations, was not kept, so that figure could not be traced to a cause.
 
 Figures
 =======
@@ -155,5 +166,6 @@ Not checked
 ===========
 
 * The DRC deck ran on the windows that the sign-off command samples.
+* The ``rtl`` check pairs the final netlist with the RTL register by register. It proved 23,178 of its 23,413 compare points, and the other 235 rest on 20,000 random cycles.
 * The SRAM's timing and power rest on its single typical view, so paths through it and its power are estimates.
 * The incremental ECO route was not needed in this run. Its test on route-3's database is described above.

@@ -2,7 +2,7 @@
 
 HDRP takes 10-bit PQ Y'CbCr 4:2:2 video (BT.2020, narrow range) at two pixels per clock on a 40-bit AXI4-Stream, maps it to 10-bit SDR 4:2:0 with per-frame luma and chroma curves, and sends each frame's parameters and statistics on a 32-bit metadata stream. It is one flat ASAP7 block at 1.125 GHz (888 ps) with four 256x128 SRAMs as the chroma line buffer, sized for one 8K60 program.
 
-**Release 1.0.** Signed off: `make signoff` on a clean checkout gives SIGNOFF PASS on hdrp (27 checks passed, none open) and every own check passes. The figures below are from that run, route-4, on flow commit `fc6e9d7` (RTL `e7177ca`).
+**Release 1.0.** Signed off: one `make signoff` on a clean checkout with an empty `build/` gives SIGNOFF PASS on hdrp (27 checks passed, none open) and every own check passes. The figures below are from that run, route-4, on flow commit `fc6e9d7` (RTL `e7177ca`).
 
 <img src="doc/img/layout.png" width="600" alt="routed layout of route-4">
 
@@ -47,8 +47,9 @@ Nothing is open in `signoff/pending`. These are known and left as they are:
 * Seven mutants survive across the two draws (seeds 1 and 2). Each changes nothing at the ports at N = 17, for the reasons given in `tb/README.md`. Three survivors of earlier runs are now caught.
 * The block needs a reset of at least three edges (*HDRP interface*, Reset). After a pulse of one edge, a pixel beat offered in the first cycle after reset is taken and lost.
 * Hold repair at the tree stage inserts about 8,400 buffers (12% of the cells), because the tree builder balances the gated clocks against the register tree only coarsely. See the plan, *Clock tree*.
-* The ECO's incremental route was not needed in route-4. It was tried on route-3's database, where the router needs a restart on a pin with no access point (run record route-4).
+* The ECO's incremental route was not needed in route-4. Tried on route-3's database, the router stopped twice on pins that the ECO had not touched, with no access point (DRT-1231). The stage then takes that net's wires off and restarts the router, but each restart begins again from the first pass, so an ECO that needs new wires costs about as much as a full route (run record route-4).
 * The DRC deck ran on the windows that the sign-off command samples.
+* The `rtl` check proved 23,178 of its 23,413 compare points between the RTL and the final netlist. The other 235 rest on 20,000 random cycles.
 
 ## Using it
 
