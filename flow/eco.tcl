@@ -64,6 +64,7 @@ if {$electrical || $hold_short} {
       lappend locked $inst
     }
   }
+  join_fences
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED

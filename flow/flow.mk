@@ -277,7 +277,7 @@ $(HDRP_BUILD)/5_route.odb: $(HDRP_BUILD)/stamps/route
 # TIMING ECO
 # The last fixes are made on the routed database, with the extracted parasitics at all three corners.
 # SLVT swaps keep every wire. Slew, capacitance or hold repairs that are still needed add or resize
-# cells, and only their nets are routed again. Parasitics are extracted in sessions of their own,
+# cells, and only their nets and their neighbours' nets are routed again. Parasitics are extracted in sessions of their own,
 # because extraction drops the router's patches from the database it runs on.
 ECO_SETUP_MARGIN := 15
 ECO_HOLD_MARGIN := 5
