@@ -28,7 +28,7 @@ endef
 # The checks run one at a time, so that the machine's thread budget holds under make -j.
 .NOTPARALLEL: own-checks
 own-checks: check-selftest check-scan check-reset check-vt check-clock check-eco-guards handoff-check \
-  handoff-check-selftest
+  handoff-check-selftest check-models-selftest
 
 # SCAN SHIFT
 check-scan: $(SCAN_DB)

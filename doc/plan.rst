@@ -2,7 +2,9 @@
 HDRP pre-processor: design plan
 =====================================
 
-HDRP is the encoder-side SL-HDR pre-processor of the broadcast encoder chip. It takes 10-bit PQ Y'CbCr 4:2:2 video (BT.2020, narrow range) at two pixels per clock, maps it to 10-bit SDR 4:2:0 with per-frame luma and chroma curves, and sends the per-frame parameters and statistics that a decoder needs to rebuild the HDR picture. The block is one flat ASAP7 design clocked at 1.125 GHz (888 ps). It has about 50,000 placed cells and four 256x128 single-port SRAMs (``fakeram_256x128``), which hold one line of chroma for the vertical 4:2:2 to 4:2:0 reduction. The chip has one instance, sized for one 8K60 program.
+HDRP is the encoder-side SL-HDR pre-processor of the broadcast encoder chip. It takes 10-bit PQ Y'CbCr 4:2:2 video (BT.2020, narrow range) at two pixels per clock, maps it to 10-bit SDR 4:2:0 with per-frame luma and chroma curves, and sends the per-frame parameters and statistics that a decoder needs to rebuild the HDR picture. The block is one flat ASAP7 design clocked at 1.125 GHz (888 ps). It has four 256x128 single-port SRAMs (``fakeram_256x128``), which hold one line of chroma for the vertical 4:2:2 to 4:2:0 reduction. The chip has one instance, sized for one 8K60 program.
+
+We planned about 50,000 placed cells. Built with N = 17 curve entries, the block has 58,743 cells at synthesis and 68,072 placed cells in route-4, the release 1.0 run. The 64 histogram bins with their own incrementers and the engine's divider and multiplier take more cells than estimated (see *Sizing*), and hold repair at the tree stage adds about 8,400 buffers (see *Clock tree*).
 
 Ports, registers and packet formats are in the interface document (*HDRP interface*). This plan defines every operation bit-exactly, and the Python reference model (``model/``) follows it bit for bit.
 

@@ -15,6 +15,7 @@ foreach corner $corners {
 }
 read_constraints
 report_stage eco_before_repair
+report_hold_endpoints eco_before_repair
 record_design
 
 # SETUP
@@ -43,15 +44,11 @@ for {set round 0} {$round < 50} {incr round} {
 # repaired with buffers and new sizes. Cells that the repair did not touch are locked while the new ones
 # are legalized. Only the nets of new or resized cells and of their neighbours lose their wires, for the
 # next stage to route.
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-set hold_short 0
-foreach scene [sta::scenes] {
-  if {[sta::worst_slack_scene $scene min] * 1e12 < $::env(ECO_HOLD_MARGIN)} {
-    set hold_short 1
-  }
-}
-puts "eco: $electrical slew and capacitance violations, hold under $::env(ECO_HOLD_MARGIN) ps: $hold_short"
-if {$electrical || $hold_short} {
+set electrical [electrical_violations]
+set hold_short [hold_short_endpoints $::env(ECO_HOLD_MARGIN)]
+puts [format "eco: %d slew and capacitance violations (%s), hold under %s ps: %d (%s)" [dict get $electrical all] \
+  [dict remove $electrical all] $::env(ECO_HOLD_MARGIN) [dict get $hold_short all] [dict remove $hold_short all]]
+if {[tcl::mathfunc::max {*}[dict values $electrical]] || [dict get $hold_short all]} {
   global_route -start_incremental
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
   repair_timing -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -verbose

@@ -157,3 +157,33 @@ proc swap_to_slvt {inst} {
   $inst swapMaster $twin
   return 1
 }
+
+# VIOLATIONS AT EACH CORNER
+# The tool's counters cover every corner but give one total, in which a pin counts once. No counter takes
+# a corner, so each corner's count is read off its own violators report.
+proc electrical_violations {} {
+  set counts [list all [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]]
+  foreach scene [sta::scenes] {
+    utl::redirectStringBegin
+    report_check_types -max_slew -max_capacitance -violators -scenes $scene
+    lappend counts $scene [regexp -all {\(VIOLATED\)} [utl::redirectStringEnd]]
+  }
+  return $counts
+}
+
+# An endpoint that is short at several corners counts once in the total.
+proc hold_short_endpoints {margin} {
+  set all {}
+  set counts {}
+  foreach scene [sta::scenes] {
+    set ends {}
+    foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max $margin \
+        -group_path_count $sta::group_path_count_max -endpoint_path_count 1] {
+      set pin [get_full_name [get_property $path endpoint]]
+      dict set ends $pin 1
+      dict set all $pin 1
+    }
+    lappend counts $scene [dict size $ends]
+  }
+  return [list all [dict size $all] {*}$counts]
+}

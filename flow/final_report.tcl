@@ -5,19 +5,8 @@ source flow/reports.tcl
 set stage final_$::env(MODE)
 report_slack $stage
 report_clock_tree $stage
+report_clock_slew $stage {} $::env(CORNERS)
 
-# CLOCK-PIN SLEW
-# Its limit holds at the typical corner, which no stage before the ECO looks at.
-set worst_slew 0.0
-set worst_pin ""
-foreach pin [get_pins -hierarchical */CLK] {
-  set slew [get_property $pin slew_max]
-  if {$slew > $worst_slew} {
-    set worst_slew $slew
-    set worst_pin [get_full_name $pin]
-  }
-}
-puts [format "%s %s: worst clock-pin slew %.1f ps at %s" $stage $::env(CORNERS) $worst_slew $worst_pin]
 if {$::env(MODE) eq "func" && $::env(CORNERS) eq "slow"} {
   report_cells final
 }
@@ -26,3 +15,18 @@ report_to ${stage}_setup_$::env(CORNERS).rpt report_checks -path_delay max -grou
   -format end
 report_to ${stage}_hold_$::env(CORNERS).rpt report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 \
   -format end
+
+# POWER
+# OpenSTA's default activity, not the workload's, so this is a figure for comparing runs only.
+if {$::env(MODE) eq "func" && $::env(CORNERS) eq "typ"} {
+  utl::teeStringBegin
+  report_power -digits 3
+  set power [utl::teeStringEnd]
+  foreach group {Sequential Combinational Clock Macro Total} {
+    if {![regexp -line "^$group\\s+(\\S+)\\s+(\\S+)\\s+(\\S+)\\s+(\\S+)" $power -> internal switching leakage total]} {
+      utl::error FLW 22 "report_power has no $group row"
+    }
+    puts [format "%s typ: power %s %.3f mW (leakage %.3f mW), default activity" $stage $group \
+      [expr {$total * 1e3}] [expr {$leakage * 1e3}]]
+  }
+}

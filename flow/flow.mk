@@ -198,7 +198,8 @@ TYP_LIBS      := $(call asap7_libs,LVT,TT) $(call asap7_libs,SLVT,TT) $(SRAM_LIB
 SLVT_CELLS    := *_ASAP7_75t_SL
 ROUTE_THREADS := 8
 SETUP_MARGIN  := 5
-HOLD_MARGIN   := 20
+CTS_HOLD_MARGIN := 16
+GRT_HOLD_MARGIN := 16
 HOLD_BUFFER   := BUFx2_ASAP7_75t_L
 CORNER_ENV = $(STA_ENV) \
   CORNERS="slow fast typ" \
@@ -206,7 +207,6 @@ CORNER_ENV = $(STA_ENV) \
   TYP_LIBS="$(TYP_LIBS)" \
   SLVT_CELLS="$(SLVT_CELLS)" \
   SETUP_MARGIN=$(SETUP_MARGIN) \
-  HOLD_MARGIN=$(HOLD_MARGIN) \
   HOLD_BUFFER=$(HOLD_BUFFER) \
   REPORT_DIR=$(HDRP_BUILD)/reports
 
@@ -216,30 +216,55 @@ CORNER_ENV = $(STA_ENV) \
 # from the global-route estimate.
 CLOCK_BUFFER := BUFx12_ASAP7_75t_L
 LEAF_SPAN := 24
+GATE_SKEW := 20
+SRAM_CLOCK_LEVELS := 0
 CTS_CLOCK_SLEW_TARGET := 38
 GRT_CLOCK_SLEW_TARGET := 55
 CTS_ENV = $(CORNER_ENV) \
   CLOCK_BUFFER=$(CLOCK_BUFFER) \
   LEAF_SPAN=$(LEAF_SPAN) \
+  GATE_SKEW=$(GATE_SKEW) \
+  SRAM_CLOCK_LEVELS=$(SRAM_CLOCK_LEVELS) \
   CTS_CLOCK_SLEW_TARGET=$(CTS_CLOCK_SLEW_TARGET) \
   INPUT_DB=$(HDRP_BUILD)/3_place.odb \
+  OUTPUT_DB=$(HDRP_BUILD)/4_1_cts_tree.odb
+CTS_REPAIR_ENV = $(CORNER_ENV) \
+  HOLD_MARGIN=$(CTS_HOLD_MARGIN) \
+  CTS_CLOCK_SLEW_TARGET=$(CTS_CLOCK_SLEW_TARGET) \
+  INPUT_DB=$(HDRP_BUILD)/4_1_cts_tree.odb \
   OUTPUT_DB=$(HDRP_BUILD)/4_cts.odb
 
-.PHONY: cts
+.PHONY: cts cts-tree
+cts-tree: $(HDRP_BUILD)/4_1_cts_tree.odb
 cts: $(HDRP_BUILD)/4_cts.odb
 
-$(HDRP_BUILD)/stamps/cts: $(HDRP_BUILD)/3_place.odb FORCE
+$(HDRP_BUILD)/stamps/cts_tree: $(HDRP_BUILD)/3_place.odb FORCE
 	$(call stamp,$(HDRP_BUILD)/3_place.odb flow/load.tcl flow/reports.tcl flow/repair.tcl flow/cts.tcl constraints/func.sdc,$(CTS_ENV))
 
+$(HDRP_BUILD)/4_1_cts_tree.odb: $(HDRP_BUILD)/stamps/cts_tree
+	$(call logged,$(HDRP_BUILD)/logs/4_1_cts_tree.log,$(CTS_ENV) openroad -exit -no_splash -threads $(FLOW_THREADS) flow/cts.tcl)
+	@grep -E "^(cts|fences)|u_ram:" $(HDRP_BUILD)/logs/4_1_cts_tree.log | tee $(HDRP_BUILD)/reports/cts_tree_summary.txt
+
+$(HDRP_BUILD)/stamps/cts: $(HDRP_BUILD)/4_1_cts_tree.odb FORCE
+	$(call stamp,$(HDRP_BUILD)/4_1_cts_tree.odb flow/load.tcl flow/reports.tcl flow/repair.tcl flow/cts_repair.tcl constraints/func.sdc,$(CTS_REPAIR_ENV))
+
 $(HDRP_BUILD)/4_cts.odb: $(HDRP_BUILD)/stamps/cts
-	$(call logged,$(HDRP_BUILD)/logs/4_cts.log,$(CTS_ENV) openroad -exit -no_splash -threads $(FLOW_THREADS) flow/cts.tcl)
-	@grep -E "^(cts|fences|hold at)|u_ram:" $(HDRP_BUILD)/logs/4_cts.log | tee $(HDRP_BUILD)/reports/cts_summary.txt
+	$(call logged,$(HDRP_BUILD)/logs/4_cts.log,$(CTS_REPAIR_ENV) openroad -exit -no_splash -threads $(FLOW_THREADS) flow/cts_repair.tcl)
+	@grep -E "^(cts|fences|hold at)" $(HDRP_BUILD)/logs/4_cts.log | tee $(HDRP_BUILD)/reports/cts_summary.txt
+
+# HOLD CAUSES
+# Classifies the hold endpoints that the tree stage's repair must mend, and the buffers it puts on them.
+.PHONY: hold-causes
+hold-causes: $(HDRP_BUILD)/4_1_cts_tree.odb scripts/hold_causes.tcl
+	$(call logged,$(HDRP_BUILD)/logs/hold_causes.log,$(CTS_REPAIR_ENV) OUTPUT_DB= openroad -exit -no_splash -threads $(FLOW_THREADS) scripts/hold_causes.tcl)
+	@grep -E "^hold_causes" $(HDRP_BUILD)/logs/hold_causes.log | tee $(HDRP_BUILD)/reports/hold_causes.txt
 
 # GLOBAL ROUTE
 LAYER_ADJUSTMENTS := M2 0.45 M3 0.3 M4 0.25 M5 0.25 M6 0.25 M7 0.25
 SLEW_MARGIN := 15
 CAP_MARGIN := 15
 GRT_ENV = $(CORNER_ENV) \
+  HOLD_MARGIN=$(GRT_HOLD_MARGIN) \
   LAYER_ADJUSTMENTS="$(LAYER_ADJUSTMENTS)" \
   GRT_CLOCK_SLEW_TARGET=$(GRT_CLOCK_SLEW_TARGET) \
   SLEW_MARGIN=$(SLEW_MARGIN) \
@@ -378,16 +403,17 @@ $(HDRP_BUILD)/reports/final.png: $(HDRP_BUILD)/6_final.odb flow/image.tcl
 final: $(HDRP_BUILD)/6_final.odb $(HDRP_BUILD)/6_final.gds $(FINAL_TIMING) $(HDRP_BUILD)/reports/final.png
 
 # ECO GUARDS
-# Each guard of the ECO must stop on a routed database with its fault planted.
-ECO_FAULTS := outline pins place removed wires hold
+# Each guard of the ECO must stop on a routed database with its fault planted, and the ECO's counter must
+# see a slew violation planted at the fast corner alone. The cases load the ECO's three corners.
+ECO_FAULTS := outline pins place removed wires hold slew_fast
 GUARD_DB ?= $(HDRP_BUILD)/5_route.odb
 
 .PHONY: check-eco-guards
 check-eco-guards: $(foreach fault,$(ECO_FAULTS),$(HDRP_BUILD)/eco_guards/$(fault).log)
-	@echo "check-eco-guards: every guard stopped on its planted fault"
+	@echo "check-eco-guards: every guard stopped on its planted fault, and the counter saw the one at the fast corner"
 
 $(HDRP_BUILD)/eco_guards/%.log: $(GUARD_DB) flow/eco_guards.tcl tests/cases/eco/plant_fault.tcl
 	@mkdir -p $(@D)
-	@$(STA_ENV) FAULT=$* INPUT_DB=$< openroad -exit -no_splash -threads 2 tests/cases/eco/plant_fault.tcl > $@.next 2>&1 \
+	@$(CORNER_ENV) FAULT=$* INPUT_DB=$< openroad -exit -no_splash -threads 2 tests/cases/eco/plant_fault.tcl > $@.next 2>&1 \
 	  || { tail -n 20 $@.next; echo "failed: see $@.next"; exit 1; }
 	@grep "^PASS" $@.next && mv $@.next $@

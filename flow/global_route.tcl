@@ -38,6 +38,17 @@ global_route -start_incremental
 repair_endpoint_hold $::env(HOLD_MARGIN) $::env(HOLD_BUFFER) -placement
 join_fences
 detailed_placement
+global_route -end_incremental
+
+# HOLD AFTER LEGALIZATION
+# As at the tree stage, a second round repairs what legalization and the rerouted nets took from hold.
+estimate_parasitics -global_routing
+report_stage grt_legalized
+repair_timing -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) -verbose
+global_route -start_incremental
+repair_endpoint_hold $::env(HOLD_MARGIN) $::env(HOLD_BUFFER) -placement
+join_fences
+detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/grt_congestion_repair.rpt
 check_placement -verbose
 global_connect
@@ -45,6 +56,8 @@ global_connect
 estimate_parasitics -global_routing
 report_stage grt
 report_clock_tree grt
+report_branch_skew grt
+report_hold_endpoints grt
 if {![report_clock_slew grt $::env(GRT_CLOCK_SLEW_TARGET)]} {
   write_db [file rootname $::env(OUTPUT_DB)]_failed.odb
   utl::error FLW 14 "clock-pin slew at the typical corner is over its global-route target"

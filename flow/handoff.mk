@@ -161,5 +161,41 @@ handoff-check-selftest:
 	  echo "handoff-check fails on $$fault: $$(grep -m 1 '^FAIL' $$log)"; \
 	done
 
+# MODEL CHANGES AGAINST AN EARLIER RELEASE
+# BASELINE_VIEWS names the hand-off folder of the release that the chip was built against, made from that
+# release's commit. The comparison's own self-test breaks copies of this build's slow view.
+MODELS_SELFTEST := $(HDRP_BUILD)/models_selftest
+
+.PHONY: compare-models check-models-selftest
+compare-models: $(HANDOFF_DIR)/$(DESIGN)_slow.lib $(HANDOFF_DIR)/$(DESIGN)_fast.lib
+	@test -n "$(BASELINE_VIEWS)" || { echo "compare-models: set BASELINE_VIEWS to the earlier release's hand-off folder"; exit 1; }
+	@for corner in slow fast; do \
+	  echo "$$corner:"; \
+	  python3 scripts/compare_models.py $(BASELINE_VIEWS)/$(DESIGN)_$$corner.lib $(HANDOFF_DIR)/$(DESIGN)_$$corner.lib \
+	    | tee $(HDRP_BUILD)/reports/compare_models_$$corner.txt || exit 1; \
+	done
+
+check-models-selftest: $(HANDOFF_DIR)/$(DESIGN)_slow.lib
+	@rm -rf $(MODELS_SELFTEST) && mkdir -p $(MODELS_SELFTEST)
+	python3 tests/cases/models/break_model.py $< $(MODELS_SELFTEST)
+	@python3 scripts/compare_models.py $(MODELS_SELFTEST)/good.lib $(MODELS_SELFTEST)/good.lib \
+	    > $(MODELS_SELFTEST)/good.log 2>&1 && grep -q 'largest change 0.00 ps$$' $(MODELS_SELFTEST)/good.log \
+	  || { tail -n 5 $(MODELS_SELFTEST)/good.log; echo "compare_models.py: the model against itself moved"; exit 1; }
+	@python3 scripts/compare_models.py $(MODELS_SELFTEST)/good.lib $(MODELS_SELFTEST)/edited.lib \
+	    > $(MODELS_SELFTEST)/edited.log 2>&1 \
+	  && grep -qE '^rst_n +clk +setup_rising +rise_constraint .* -3\.00 +-3\.00$$' $(MODELS_SELFTEST)/edited.log \
+	  && grep -q 'largest change +4.00 ps at meta_out_tdata\[5\] clk rising_edge cell_rise 92.16$$' \
+	    $(MODELS_SELFTEST)/edited.log \
+	  || { tail -n 5 $(MODELS_SELFTEST)/edited.log; echo "compare_models.py: the edits are not reported"; exit 1; }
+	@tail -n 1 $(MODELS_SELFTEST)/edited.log
+	@while read -r old new expected; do \
+	  log=$(MODELS_SELFTEST)/$${new%.lib}.log; \
+	  if python3 scripts/compare_models.py $(MODELS_SELFTEST)/$$old $(MODELS_SELFTEST)/$$new > $$log 2>&1; then \
+	    echo "compare_models.py passed $$new"; exit 1; fi; \
+	  grep -qF -- "$$expected" $$log \
+	    || { tail -n 5 $$log; echo "compare_models.py failed $$new, but not with '$$expected'"; exit 1; }; \
+	  echo "$$new: $$(grep -m 1 '^FAIL' $$log)"; \
+	done < tests/cases/models/expected_failures.txt
+
 # The default goal builds every stage through the hand-off views.
 all: final handoff

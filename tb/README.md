@@ -81,13 +81,15 @@ The table below has one row for each mutant that survived the bench as it stood 
 
 ## Reset of one edge in mid-line
 
-A reset that holds `rst_n` low for a single edge while a line is being received breaks the interface's reset rules (*HDRP interface*, section Reset). `pix_in_tready` is reset from the top's reset register, so after one low edge it is still high at the first edge that samples `rst_n` high. A beat offered then is accepted, and the input stage, whose own reset register is still set, loses it. The frame after the reset is then out of step, with `pix_in_tready` low inside it and a line without `tlast`. With two or more low edges the rules hold.
+A reset that holds `rst_n` low for a single edge while a line is being received can lose a beat. `pix_in_tready` is reset from the top's reset register, so after one low edge it is still high at the first edge that samples `rst_n` high. A beat offered then is accepted, and the input stage, whose own reset register is still set, loses it. The frame after the reset is then out of step, with `pix_in_tready` low inside it and a line without `tlast`. With two or more low edges `pix_in_tready` is already low at that edge.
 
-We found this with a trial case outside the bench (a reset of one edge after beat 2 of the first line). It is not a bench run, because it fails on the frozen RTL and a failing run would stop the mutant check. The bench's own one-edge reset falls where `pix_in_tready` is low for padding. The fix is either in the RTL or a minimum reset length of two edges in the interface, and it is still open.
+We found this with a trial case outside the bench (a reset of one edge after beat 2 of the first line). It is not a bench run, because it fails on the frozen RTL and a failing run would stop the mutant check.
+
+The RTL was not changed. The interface now requires `rst_n` to be held low for at least three rising edges (*HDRP interface*, section Reset), so a reset of one edge is outside it. The bench's own one-edge reset in `malformed` stays as it is. It falls where `pix_in_tready` is already low for padding, and it is the case that catches mutant 105 of seed 2.
 
 ## What was run
 
 * Every run on the RTL with Verilator, and sign-off's bench, coverage and mutant checks at seeds 1 and 2, all passing.
 * The three caught mutants as hand-edited RTL copies, each failing the run named above.
 
-Gate-level simulation was not run with the new cases. `malformed` and `fullline` now take 2.9 million cycles together, against about 250,000 for all eleven runs before, so they will lengthen gate-level sign-off. The last full run took 397 s for gate-level simulation. We expect several times that, but this is an estimate only.
+Gate-level simulation with the new cases ran in route-4, the release 1.0 run, as the sign-off command's `gatesim` check. All eleven runs were simulated on the synthesized and on the final netlist, each from three random initial states and from all ones, and all 88 simulations passed. The check took 1,217 s (about 20 minutes) of that run's sign-off command, which used 12 cores. The longest simulations were `malformed` on the final netlist, at 649 to 715 s each, and `fullline` on the final netlist, at 275 to 297 s each.
