@@ -259,6 +259,15 @@ hold-causes: $(HDRP_BUILD)/4_1_cts_tree.odb scripts/hold_causes.tcl
 	$(call logged,$(HDRP_BUILD)/logs/hold_causes.log,$(CTS_REPAIR_ENV) OUTPUT_DB= openroad -exit -no_splash -threads $(FLOW_THREADS) scripts/hold_causes.tcl)
 	@grep -E "^hold_causes" $(HDRP_BUILD)/logs/hold_causes.log | tee $(HDRP_BUILD)/reports/hold_causes.txt
 
+# HOLD BUFFERS BY STAGE
+.PHONY: hold-buffers
+hold-buffers: $(HDRP_BUILD)/4_cts.odb $(HDRP_BUILD)/5_1_grt.odb $(HDRP_BUILD)/6_final.odb
+	@for db in $^; do \
+	  HOLD_DB=$$db openroad -exit -no_splash scripts/hold_buffers.tcl > $(HDRP_BUILD)/logs/hold_buffers.log 2>&1 \
+	    || { tail -n 5 $(HDRP_BUILD)/logs/hold_buffers.log; exit 1; }; \
+	  grep "^hold buffers" $(HDRP_BUILD)/logs/hold_buffers.log || { echo "no count for $$db"; exit 1; }; \
+	done
+
 # GLOBAL ROUTE
 LAYER_ADJUSTMENTS := M2 0.45 M3 0.3 M4 0.25 M5 0.25 M6 0.25 M7 0.25
 SLEW_MARGIN := 15
