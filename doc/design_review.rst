@@ -132,7 +132,7 @@ The plan for release 1.1 was read against the records of release 1.0, looking fo
      - A hold floor of +5 ps after extraction is about what the chip's flat timing takes from a block. Route-4's least hold was 12.6 ps at FF in shift (9.8 ps in the hand-off read), and no floor was set at SS.
      - serious
      - Hold at least +8 ps at FF and at SS, in both modes, after extraction and before any ECO hold repair.
-     - the release run's final reports and hand-off check (route-5)
+     - route-5's ECO session after extraction (+9.5 ps at FF, +16.9 ps at SS); the release run's final reports and hand-off check are still to come
    * - 17
      - The hold margin is not idle. Route-1 ran with 10 ps and ended at +1.6 ps at FF, route-2 and route-4 ran with 20 ps and ended at +10.3 and +11.4 ps. About 9 ps is lost inside the stage, so a margin taken from the shifts between stages alone would land hold below zero and push repair into the ECO route, which cannot add wires cheaply (DRT-1231).
      - serious

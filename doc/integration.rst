@@ -4,7 +4,7 @@ Integration notes
 
 HDRP is delivered as one hard block for the chip's top level. These notes list what the block assumes of the chip around it, the views that the chip team receives and how we checked them. Ports, registers and packet formats are in *HDRP interface*, and the design itself in *HDRP pre-processor: design plan*.
 
-Every figure below names the run that made it. The figures are from run route-4, the run of release 1.0 (flow commit ``fc6e9d7``, RTL ``e7177ca``).
+Every figure below names the run that made it. The figures are from run route-4, the run of release 1.0 (flow commit ``fc6e9d7``, RTL ``e7177ca``). Release 1.1 (run route-5) is not signed off yet and has written no hand-off views. Its changes that the chip will see are listed under *Changes in release 1.1*.
 
 Figures for the chip
 ====================
@@ -362,3 +362,29 @@ At route-4, ``make signoff`` ran ``make handoff`` on the run's own final files, 
 * At route-4 each SDC was read by the harness only. At route-3 the functional SDCs were also read once on the routed database, outside the make targets. We did not repeat that reading on route-4.
 * The SPEF was read with the routed netlist for its annotation. We did not compare its delays with sign-off's.
 * Both netlists were read and linked by OpenROAD. No LVS was run, since the kit has none.
+
+Changes in release 1.1
+======================
+
+Release 1.1 changes the clock tree and the hold repair, not the RTL or the ports. These figures are from route-5's tree stage, on placement wires, because its sign-off run and hand-off views have not been made yet. ``make compare-models BASELINE_VIEWS=...`` gives the change of every port arc against the 1.0 views once they exist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-4 (1.0)
+     - route-5 (1.1)
+   * - mean insertion delay at the registers, tree stage, SS
+     - 358.7 ps
+     - 362.0 ps
+   * - mean insertion delay at the registers, tree stage, FF
+     - 218.3 ps
+     - 220.3 ps
+   * - port register skew, tree stage, SS
+     - 30.6 ps
+     - 24.2 ps
+   * - scan chains
+     - stitched by location
+     - same chain ends (the registers on ``scan_in`` and ``scan_out``), flops between ordered by clock leaf
+
+A chip built against 1.0 should expect the clock at the block's registers about 3 ps later at SS and 2 ps later at FF, from the tree-stage estimate, and the same scan ports and chain lengths. The extracted figures replace these once route-5's sign-off run is made.

@@ -4,7 +4,7 @@ HDRP pre-processor: design plan
 
 HDRP is the encoder-side SL-HDR pre-processor of the broadcast encoder chip. It takes 10-bit PQ Y'CbCr 4:2:2 video (BT.2020, narrow range) at two pixels per clock, maps it to 10-bit SDR 4:2:0 with per-frame luma and chroma curves, and sends the per-frame parameters and statistics that a decoder needs to rebuild the HDR picture. The block is one flat ASAP7 design clocked at 1.125 GHz (888 ps). It has four 256x128 single-port SRAMs (``fakeram_256x128``), which hold one line of chroma for the vertical 4:2:2 to 4:2:0 reduction. The chip has one instance, sized for one 8K60 program.
 
-We planned about 50,000 placed cells. Built with N = 17 curve entries, the block has 58,743 cells at synthesis and 68,072 placed cells in route-4, the release 1.0 run. The 64 histogram bins with their own incrementers and the engine's divider and multiplier take more cells than estimated (see *Sizing*), and hold repair at the tree stage adds about 8,400 buffers (see *Clock tree*).
+We planned about 50,000 placed cells. Built with N = 17 curve entries, the block has 58,743 cells at synthesis and 68,072 placed cells in route-4, the release 1.0 run (61,111 in route-5). The 64 histogram bins with their own incrementers and the engine's divider and multiplier take more cells than estimated (see *Sizing*), and hold repair adds 8,982 buffers in route-4 and 1,962 in route-5 (see *Clock tree*).
 
 Ports, registers and packet formats are in the interface document (*HDRP interface*). This plan defines every operation bit-exactly, and the Python reference model (``model/``) follows it bit for bit.
 
@@ -380,7 +380,7 @@ Clocks, reset and modes
 * ``rst_n`` is a synchronous active-low input from the chip's reset controller in the ``clk`` domain, with an input budget like any data input. It is registered once at the top and fanned out through one reset register in each unit, so it never crosses the die in one cycle. Only control state is reset. Pipeline data is qualified by valid bits that are reset.
 * The port handshake flops (``pix_in_tready``, ``sdr_out_tvalid``, ``meta_out_tvalid``) are reset straight from the top's reset register, one cycle ahead of their units, so no port accepts or offers a transfer in a cycle in which the logic behind it is in reset.
 * Clock gates are ``hdrp_clock_gate`` instances (an integrated clock gate whose test enable is ``scan_en``) on the histogram bins, the curve tables, the band accumulators, the engine's working registers and the configuration registers. Every gate whose registers have a reset value is also enabled by its unit's reset, so a reset always reaches them.
-* Full scan. Scan flops are swapped in and stitched into 16 chains by location after placement, with ``scan_in[15:0]`` and ``scan_out[15:0]`` declared in the RTL (outputs tied low there). Sixteen chains keep each chain under 800 flops up to 12,800 flops.
+* Full scan. Scan flops are swapped in and stitched into 16 chains by location after placement, and ordered again by clock leaf once the tree is built (see *Clock tree*), with ``scan_in[15:0]`` and ``scan_out[15:0]`` declared in the RTL (outputs tied low there). Sixteen chains keep each chain under 800 flops up to 12,800 flops.
 
 Clock tree
 ==========
@@ -407,7 +407,80 @@ The clock-pin slew limit, 60 ps, holds at the typical corner, which repair did n
      - at most +2.2 ps on any leaf
      - 55 ps, and the stage stops above it
 
-Hold is repaired at the tree stage and at global route with a margin of 20 ps at every corner. The registers of a gated clock are clocked through two more levels than the register tree, and the builder balances them only coarsely, so before repair the tree stage reads hold down to -56 ps at SS on scan paths from the register tree into the band accumulators. The margin costs about 8,400 hold buffers, 12% of the cells, against 4,800 at the same margin in route-2. With it, hold at FF read +10.3 ps at global route and +11.4 ps once extracted in route-4, in both modes. A smaller margin has not been tried. The ECO after routing repairs anything under 5 ps, with buffers that need new wires.
+The tree stage writes its database before any repair (``4_1_cts_tree.odb``) and reports there each gate's skew against the register tree, the port register skew and the clock-pin slew, so that a change to the tree is judged before repair and routing.
+
+Gated branches
+--------------
+
+The builder balances the gates' branches against the register tree with its own delay model and before the leaf buffers above are moved, which left the gates' registers from 36 ps early to 46 ps late at SS (mean of a gate's registers against the mean of the register tree). A gate more than 20 ps early at SS gets one more clock buffer in front of it, placed on the gate so that the wire to the gate stays as the builder made it. Seven gates take one, and the gates then lie from -17.1 to +45.7 ps at SS and from -10.7 to +26.7 ps at FF. The two late gates over the target (band accumulator 14 and histogram bin 27) are left. Taking a late gate's clock from one buffer higher in the tree put its clock pin on a net driven from 44 um away, and at global route that pin read 75 ps of slew at TT. The mean insertion delay at SS rose by 3.3 ps at the tree stage, and port register skew fell from 30.6 to 24.2 ps (SS).
+
+Scan order
+----------
+
+The chains are stitched by location before the tree exists, so in route-4 2,291 of the 7,571 hops crossed from one clock branch to another and 4,281 from one leaf to another. Such a hop takes the skew between its branches into its hold, and those hops took 3,612 of the 8,449 hold buffers. After the tree is built, the flops between each chain's first and last are put in order by leaf: a gate's leaves stay together, leaves follow a serpentine over the die by their centre, and each chain takes an equal run of that order. The end flops stay in place, so the registers on the scan ports are those of the stitching. With the new order 132 hops cross a clock branch and 770 a leaf. Buffers that placement had put on the old hops are removed, and the new hops are repaired for slew and length there.
+
+SRAM clocks
+-----------
+
+The SRAM model asks 50 ps of hold on each of the 536 driven inputs at every corner, and on their leaves the SRAMs are clocked 16 ps after the registers' mean at FF. Their inputs have over 400 ps of setup slack at SS, so clocking them earlier would save hold buffers. Joined one or two buffers higher in the register tree, the SRAMs' clock pins hung on nets that serve whole subtrees of registers, whose registers then arrived up to 45 and 75 ps later, and port register skew rose to 80 and 105 ps. The SRAMs stay on the leaf of their nearest register.
+
+Hold buffers
+------------
+
+Hold buffers are counted by name in each stage's database (``make hold-buffers``), since the resizer's own count starts again whenever it backs out an insertion. Route-4's global-route stage reported 7 and had added 533.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - route-4 (release 1.0)
+     - route-5 (release 1.1)
+   * - tree stage
+     - 8,449
+     - 1,733
+   * - global route
+     - 533
+     - 229
+   * - ECO
+     - 0
+     - 0
+   * - in the final database
+     - 8,982 (654.8 um2)
+     - 1,962 (143.0 um2)
+
+By cause, at the tree stage (``make hold-causes``, each buffer counted once for the endpoints that it reaches):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cause
+     - route-4, margin 20 ps
+     - route-5, margin 16 ps
+   * - scan hops within one leaf
+     - 1,713
+     - 333
+   * - scan hops between leaves of one branch
+     - 1,681
+     - 206
+   * - scan hops across clock branches
+     - 3,635
+     - 86
+   * - functional paths, register to register
+     - 60
+     - 98
+   * - port paths
+     - 150
+     - 139
+   * - SRAM inputs
+     - 539
+     - 632
+   * - shared by several causes, or reaching no listed endpoint
+     - 671
+     - 227
+
+Most hops within one leaf have 10 to 20 ps of hold at FF with no skew, so the margin decides how many of them take a buffer. Across clock branches a hop takes the branches' skew, and the scan order removed almost all of those. The SRAM inputs are a floor that the tree does not remove. By the unloaded delay of BUFx2 at FF, the model's 50 ps alone needs 709 cells on the inputs that were short, and repair used 632 that serve SRAM inputs alone, with wire delay helping (run record route-5).
+
+Hold is repaired at the tree stage and at global route with a margin of 16 ps at every corner, and repair runs a second round after each legalization (see *Repair margins*). The ECO after routing repairs anything under 5 ps, with buffers that need new wires.
 
 Repair margins
 ==============
@@ -429,8 +502,8 @@ Repair margins
      - SLVT swaps continue until the worst path has 15 ps, which leaves room for an incremental ECO route and for the chip's flat timing.
    * - hold
      - clock tree, global route
-     - 20 ps
-     - See *Clock tree*.
+     - 16 ps
+     - The hold floor after extraction is 8 ps at FF and at SS in both modes, since the chip's flat timing can read a block's hold a few ps worse. On endpoints within 5 ps of the margin, hold moved from global route to extraction by -0.7 ps on average at FF and by -8.8 ps at worst in route-5 (-9.6 ps in route-4), so 8 ps of margin covers the worst loss. See *Hold margins* below.
    * - hold
      - ECO, on extracted wires
      - 5 ps
@@ -443,6 +516,45 @@ Repair margins
      - ECO, on extracted wires
      - 5%
      - Only pins still over a limit at some corner are repaired.
+
+Hold margins
+------------
+
+In route-4, repair reached its 20 ps margin at both stages, and the stages still ended at +15.1 ps (tree) and +10.3 ps (global route) at FF. The loss came after repair, when legalization moved the new buffers and their neighbours, and at global route also rerouted the moved nets. ``repair_endpoint_hold`` inserted nothing in any round, so endpoints that the resizer skips were not the cause. Each stage now runs a second hold round after legalizing, which in route-5 brought the least hold at FF from +15.8 to +16.0 ps (tree) and from +13.9 to +16.0 ps (global route), adding a few buffers in each (9 and 4 by the resizer's own count). The tool takes one margin for every corner, so the margin is set by the corner with the largest loss. The gaps below are measured on each endpoint within 5 ps of the margin (``scripts/hold_gaps.py`` on the stages' ``*_hold_endpoints.txt``, route-5):
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - corner
+     - endpoints
+     - mean
+     - 1st percentile
+     - worst
+     - least hold after extraction
+   * - tree stage, margin 16 ps
+     - FF
+     - 4,158
+     - +0.2 ps
+     - -2.9 ps
+     - -8.4 ps
+     - 9.5 ps
+   * - global route, margin 16 ps
+     - FF
+     - 3,756
+     - -0.7 ps
+     - -4.1 ps
+     - -8.8 ps
+     - 9.5 ps
+   * - global route, margin 16 ps
+     - SS
+     - 5 (under 40 ps)
+     - -9.4 ps
+     - -16.0 ps
+     - -16.0 ps
+     - 16.9 ps
+
+At SS and TT every endpoint ends far above the margin, because the buffers that FF needs are slower there. The largest losses at SS are on ``scan_in`` paths into the chains' first flops, whose input budget counts from the registers' mean clock arrival and moves with it. The ECO on extracted wires keeps its 5 ps margin and found nothing under it in route-5.
 
 Floorplan
 =========

@@ -67,3 +67,13 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - 0
      - 68,072
      - 8,449
+   * - :doc:`route-5 <route-5>`
+     - ``e7177ca``
+     - ECO route (stopped, DRT-1231), release 1.1 run
+     - +27.1 (ECO)
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0
+     - 61,111
+     - 7,946

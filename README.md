@@ -2,7 +2,27 @@
 
 HDRP takes 10-bit PQ Y'CbCr 4:2:2 video (BT.2020, narrow range) at two pixels per clock on a 40-bit AXI4-Stream, maps it to 10-bit SDR 4:2:0 with per-frame luma and chroma curves, and sends each frame's parameters and statistics on a 32-bit metadata stream. It is one flat ASAP7 block at 1.125 GHz (888 ps) with four 256x128 SRAMs as the chroma line buffer, sized for one 8K60 program.
 
-**Release 1.0.** Signed off: one `make signoff` on a clean checkout with an empty `build/` gives SIGNOFF PASS on hdrp (27 checks passed, none open) and every own check passes. The figures below are from that run, route-4, on flow commit `fc6e9d7` (RTL `e7177ca`).
+**Release 1.1 is not signed off yet.** Its flow is commit `b16f4d4` (RTL `e7177ca`, unchanged since 1.0). It cuts the hold buffers from 8,982 to 1,962 by ordering the scan chains by clock leaf, delaying the early clock gates, running a second hold round after each legalization and lowering the hold margin from 20 to 16 ps (run record route-5). The release run, one `make signoff` on a clean checkout of `b298539`, built every stage through extraction and the ECO, and then stopped in the ECO route. The ECO had added one buffer for eight pins 1% over the slew limit, and the router stopped on a pin the ECO had not touched (DRT-1231). Its restart then ended with 509 violations. The ECO route now routes the whole block again from the ECO's guides (`b16f4d4`). That run was continued in the same checkout and had not finished when this was written.
+
+**Release 1.0** is commit `f323510` (flow `fc6e9d7`), signed off by run route-4: SIGNOFF PASS, 27 checks. It can be rebuilt from that commit. Git tags do not reach the landed repository, so releases are named by commit.
+
+| figure | 1.0 (route-4, signed off) | 1.1 (route-5, through the ECO) |
+|---|---|---|
+| hold buffers in the database | 8,982 (654.8 um2) | 1,962 (143.0 um2) |
+| placed cells | 68,072 | 61,111 |
+| cell area, utilization of the fixed core | 8,449 um2, 55.8% | 7,946 um2, 53.8% |
+| setup at SS, func, after extraction | +3.6 ps before the ECO, +23.6 ps after | -8.5 ps before the ECO, +27.1 ps after (41 SLVT swaps) |
+| hold at FF after extraction, before ECO repair | +11.4 ps | +9.5 ps (target at least +8) |
+| hold at SS after extraction, before ECO repair | +16.8 ps | +16.9 ps |
+| ECO: endpoints under its 5 ps hold margin | 0 | 0 |
+| slew or capacitance over a limit after extraction | none | 8 pins on one 47-load net at FF and SS, 3.5 ps over at worst |
+| gate skew against the register tree before repair, SS | -35.7 to +45.7 ps | -17.1 to +45.7 ps |
+| port register skew at SS, tree stage | 30.6 ps | 24.2 ps |
+| mean insertion delay at SS, tree stage | 358.7 ps | 362.0 ps |
+| clock-pin slew at TT, global route | 40.6 ps | 50.3 ps (target 55) |
+| SLVT | 95 (0.1%) | 129 (0.2%) after the ECO |
+
+The sign-off figures of 1.1 (power by group, IR drop, clock latency and skew after extraction, port skew, clock-pin slew at TT) come from its sign-off run, which had not run when this was written.
 
 <img src="doc/img/layout.png" width="600" alt="routed layout of route-4">
 
@@ -46,7 +66,10 @@ Nothing is open in `signoff/pending`. These are known and left as they are:
 
 * Seven mutants survive across the two draws (seeds 1 and 2). Each changes nothing at the ports at N = 17, for the reasons given in `tb/README.md`. Three survivors of earlier runs are now caught.
 * The block needs a reset of at least three edges (*HDRP interface*, Reset). After a pulse of one edge, a pixel beat offered in the first cycle after reset is taken and lost.
-* Hold repair at the tree stage inserts about 8,400 buffers (12% of the cells), because the tree builder balances the gated clocks against the register tree only coarsely. See the plan, *Clock tree*.
+* Release 1.1 is not signed off (see above). Until it is, release 1.0 is the signed-off block.
+* Hold buffers: 1,962 in route-5, of which 632 serve SRAM inputs alone at the tree stage. The SRAM model's 50 ps of hold is a floor that the tree does not remove (709 BUFx2 by the cell's unloaded delay). The kit's delay cells stay barred. HB2xp67 would save about a quarter of the hold cells and routed cleanly in a trial, and is the first candidate for the next release (run record route-5).
+* Two late clock gates (band accumulator 14 at +45.7 ps and histogram bin 27 at +24.9 ps against the register tree at SS) are left over the 20 ps target, because taking their clock from higher in the tree made their clock pins' slew at TT too high at global route.
+* After extraction, eight loads of one 47-load net (``net5168``, driven by ``BUFx6f``) were up to 3.5 ps over the 320 ps slew limit at FF and SS, although global route repairs slew with a 15% margin. The ECO repairs them, at the cost of a full detailed route.
 * The ECO's incremental route was not needed in route-4. Tried on route-3's database, the router stopped twice on pins that the ECO had not touched, with no access point (DRT-1231). The stage then takes that net's wires off and restarts the router, but each restart begins again from the first pass, so an ECO that needs new wires costs about as much as a full route (run record route-4).
 * The DRC deck ran on the windows that the sign-off command samples.
 * The `rtl` check proved 23,178 of its 23,413 compare points between the RTL and the final netlist. The other 235 rest on 20,000 random cycles.
