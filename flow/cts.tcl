@@ -147,12 +147,10 @@ foreach net [$block getNets] {
 }
 puts "cts: $leaves leaf buffers placed among their registers, $cut leaf nets wider than $::env(LEAF_SPAN) um cut, $copies copies"
 
-
 # SRAMS ON THE REGISTER TREE
-# Each SRAM takes its clock from the register tree, SRAM_CLOCK_LEVELS buffers above the leaf of the nearest
-# register that its own clock net reaches without a clock gate. On a leaf the SRAMs were clocked 16 ps after
-# the registers at FF, and every input of the 536 needs 50 ps of hold. Clocked earlier, the SRAM needs
-# fewer hold buffers on its inputs, and its setup slack of over 400 ps at SS on both sides pays for it.
+# Each SRAM takes the leaf net of the nearest register that its own clock net reaches without a clock gate.
+# On a net one or two buffers higher, which would clock it earlier and save hold buffers on its inputs, the
+# SRAM's pin slowed the registers of that whole subtree, and port register skew rose to 80 and 105 ps.
 proc root_net {net} {
   while {![llength [$net getBTerms]]} {
     set driver ""
@@ -205,12 +203,8 @@ foreach entry $srams {
     set best_distance $distance
   }
   set leaf [[$best findITerm CLK] getNet]
-  set net $leaf
-  for {set level 0} {$level < $::env(SRAM_CLOCK_LEVELS)} {incr level} {
-    set net [[[$net getFirstDriverInst] findITerm A] getNet]
-  }
-  $pin connect $net
-  puts "[$sram getName]: clock from [$net getName], $level levels above the leaf of [$best getName], [format %.1f [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]] um away"
+  $pin connect $leaf
+  puts "[$sram getName]: clock from [$leaf getName] of [$best getName], [format %.1f [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]] um away"
 }
 
 # GATED BRANCHES AGAINST THE REGISTER TREE
@@ -431,7 +425,7 @@ while {$unloaded} {
     }
   }
 }
-puts "cts: scan order by leaf, $chains chains, before [join $before], after [hop_crossings $new_runs], $removed unloaded buffers removed"
+puts "cts: scan order by leaf, $chains chains, before $before, after [hop_crossings $new_runs], $removed unloaded buffers removed"
 
 # Hops and chain ends that lost their buffers get new ones where a wire is now too long.
 estimate_parasitics -placement

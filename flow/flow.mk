@@ -217,14 +217,12 @@ CORNER_ENV = $(STA_ENV) \
 CLOCK_BUFFER := BUFx12_ASAP7_75t_L
 LEAF_SPAN := 24
 GATE_SKEW := 20
-SRAM_CLOCK_LEVELS := 0
 CTS_CLOCK_SLEW_TARGET := 38
 GRT_CLOCK_SLEW_TARGET := 55
 CTS_ENV = $(CORNER_ENV) \
   CLOCK_BUFFER=$(CLOCK_BUFFER) \
   LEAF_SPAN=$(LEAF_SPAN) \
   GATE_SKEW=$(GATE_SKEW) \
-  SRAM_CLOCK_LEVELS=$(SRAM_CLOCK_LEVELS) \
   CTS_CLOCK_SLEW_TARGET=$(CTS_CLOCK_SLEW_TARGET) \
   INPUT_DB=$(HDRP_BUILD)/3_place.odb \
   OUTPUT_DB=$(HDRP_BUILD)/4_1_cts_tree.odb
@@ -256,7 +254,7 @@ $(HDRP_BUILD)/4_cts.odb: $(HDRP_BUILD)/stamps/cts
 # Classifies the hold endpoints that the tree stage's repair must mend, and the buffers it puts on them.
 .PHONY: hold-causes
 hold-causes: $(HDRP_BUILD)/4_1_cts_tree.odb scripts/hold_causes.tcl
-	$(call logged,$(HDRP_BUILD)/logs/hold_causes.log,$(CTS_REPAIR_ENV) OUTPUT_DB= openroad -exit -no_splash -threads $(FLOW_THREADS) scripts/hold_causes.tcl)
+	$(call logged,$(HDRP_BUILD)/logs/hold_causes.log,$(CTS_REPAIR_ENV) openroad -exit -no_splash -threads $(FLOW_THREADS) scripts/hold_causes.tcl)
 	@grep -E "^hold_causes" $(HDRP_BUILD)/logs/hold_causes.log | tee $(HDRP_BUILD)/reports/hold_causes.txt
 
 # HOLD BUFFERS BY STAGE

@@ -4,12 +4,17 @@ route-5: hold and clock-tree recovery, release 1.1 run
 
 The fifth routed database and the run of release 1.1. The RTL is unchanged from route-4 (``e7177ca``), and so is the bench. The flow is that of commit ``b298539``. The run started from a clean clone with an empty ``build/`` and ran ``make signoff`` once, which builds every stage, writes and reads back the hand-off views, runs the sign-off command with ``--record`` (12 cores) and then the own checks.
 
-The run built every stage through global route in 20 minutes, the first detailed route in 40, extraction and the ECO, and then stopped in the ECO route stage (below), 90 minutes after it began. The ECO route script was changed (commit ``b16f4d4``), the clone was moved to that commit, and ``make signoff`` was started again in the same checkout, which kept every stage up to the ECO and reran the ECO route. That continuation had not finished when this record was written, so release 1.1 has no sign-off run yet.
+The run built every stage through global route in 20 minutes, the first detailed route in 40, extraction and the ECO, and then stopped in the ECO route stage (below), 90 minutes after it began. The ECO route script was changed (commit ``b16f4d4``), the clone was moved to that commit, and ``make signoff`` was started again in the same checkout, which kept every stage up to the ECO and reran the ECO route. That continuation had finished the first of the full reroute's passes (14,651 violations) when the session had to stop, which ended it, so release 1.1 has no sign-off run yet. Later commits on main remove a setting left at its default (``SRAM_CLOCK_LEVELS``, 0) and change no stage's result.
+
+.. image:: img/route-5.png
+   :width: 600
+
+Routed layout after the first detailed route (``5_route.odb``), before the ECO.
 
 Where the hold buffers were
 ===========================
 
-Route-4's tree-stage database before repair was rebuilt from its inputs (``make cts-tree`` at route-4's settings gives the same figures as route-4's tree stage, -56.0 ps at SS and -50.0 ps at FF), and ``make hold-causes`` ran the stage's repair on it at route-4's margin of 20 ps. It lists every endpoint under the margin at SS or FF before repair, with its worst path, and counts each new buffer once for the endpoints that its output reaches, through other new buffers and through logic. Scan hops run from QN to SI, port paths start or end at a port, and an SRAM input is a pin of ``fakeram_256x128``. A clock pin belongs to the register tree, to the branch of the gate above it, or to an SRAM.
+Route-4's tree-stage database before repair was rebuilt from its placed database with route-4's tree code and the new tree-stage reports added, a working state that was not committed on its own. It gave route-4's tree-stage figures exactly (-56.0 ps at SS and -50.0 ps at FF before repair, 8,449 buffers after it), and ``make hold-causes`` ran the stage's repair on it at route-4's margin of 20 ps. It lists every endpoint under the margin at SS or FF before repair, with its worst path, and counts each new buffer once for the endpoints that its output reaches, through other new buffers and through logic. Scan hops run from QN to SI, port paths start or end at a port, and an SRAM input is a pin of ``fakeram_256x128``. A clock pin belongs to the register tree, to the branch of the gate above it, or to an SRAM.
 
 .. code-block:: text
 
@@ -148,7 +153,7 @@ What was tried
 
 Each idea was judged at the tree stage, on placement estimates, and the last two at global route. In order:
 
-1. **Tree stage split from its repair.** The stage writes ``4_1_cts_tree.odb`` before repair and reports each gate's skew against the register tree, port register skew and clock-pin slew there. Rebuilt from route-4's inputs it gave route-4's figures exactly: hold -56.0 ps (SS) and -50.0 ps (FF), gates from -35.7 to +45.7 ps at SS, port register skew 30.6 ps at SS.
+1. **Tree stage split from its repair.** The stage writes ``4_1_cts_tree.odb`` before repair and reports each gate's skew against the register tree, port register skew and clock-pin slew there. With route-4's tree code (the working state above) it gave route-4's figures exactly: hold -56.0 ps (SS) and -50.0 ps (FF), gates from -35.7 to +45.7 ps at SS, port register skew 30.6 ps at SS.
 2. **Scan chains ordered by leaf, first form.** Every flop was put in order by leaf and the order cut into 16 equal chains. Hops across clock branches fell from 2,291 to 114, but the chain ends moved to other flops, one of them 200 um from its ``scan_out`` buffer with the placement's buffers on that wire removed. Setup at SS read -177.2 ps on that wire, and port register skew rose to 38.7 ps, since the chain ends are port registers.
 3. **Scan chains ordered by leaf, as kept.** Each chain keeps its first and last flop, only the flops between are ordered, and the hops that lost their buffers are repaired for slew and length at once. 132 hops cross a clock branch and 770 a leaf (2,291 and 4,281 before). Hold TNS at FF before repair went from -13,566 to about -7,000 ps.
 4. **Gates balanced before legalization.** The first balancing read each gate's skew right after the leaf buffers were moved and before they were legalized. Its figures disagreed with the stage's own report after legalization (-39.2 to +18.9 against -35.7 to +45.7 ps at SS), because legalizing moves leaf buffers by up to 20 um. Skews are since read on a legal placement. On this tree ``make hold-causes`` found that repair needed 5,045 buffers at a margin of 20 ps and 1,077 at 12 ps, so the margin had become the larger lever.
@@ -158,7 +163,7 @@ Each idea was judged at the tree stage, on placement estimates, and the last two
 8. **Early gates delayed only (kept).** Gates from -17.1 to +45.7 ps at SS and -10.7 to +26.7 ps at FF at the tree stage. At global route band accumulator 14's gate pin read 50.3 ps at TT (target 55), and the gates lay from -17.8 to +60.2 ps at SS. A control build with the new scan order and no balancing read 42.9 ps and -31.3 to +69.5 ps there, so the delay buffers, whose inputs load the nets that also feed the late gates, cost some slew at those gates.
 9. **Margins.** The margin fell from 20 to 16 ps at the tree stage and at global route, and each stage runs a second hold round after legalization (see below). On the kept tree, 1,721 buffers in the first round and 9 in the second at the tree stage, and 229 at global route in the trial build.
 
-Steps 2 to 9 were judged at the tree stage and, from step 5 on, at global route, each in 5 to 25 minutes. No idea took a detailed route. The trial build of step 8 gave the same tree-stage and global-route figures as this run, line for line.
+Steps 2 to 9 were judged at the tree stage and, from step 5 on, at global route, each in 5 to 25 minutes. No idea took a detailed route. The trial build of step 8 gave the same summary lines at the tree stage, its repair and global route as this run (the ``cts``, ``grt``, ``fences``, ``hold at`` and RSZ-0032 lines compared).
 
 Where the margin went
 =====================

@@ -2,7 +2,7 @@
 
 HDRP takes 10-bit PQ Y'CbCr 4:2:2 video (BT.2020, narrow range) at two pixels per clock on a 40-bit AXI4-Stream, maps it to 10-bit SDR 4:2:0 with per-frame luma and chroma curves, and sends each frame's parameters and statistics on a 32-bit metadata stream. It is one flat ASAP7 block at 1.125 GHz (888 ps) with four 256x128 SRAMs as the chroma line buffer, sized for one 8K60 program.
 
-**Release 1.1 is not signed off yet.** Its flow is commit `b16f4d4` (RTL `e7177ca`, unchanged since 1.0). It cuts the hold buffers from 8,982 to 1,962 by ordering the scan chains by clock leaf, delaying the early clock gates, running a second hold round after each legalization and lowering the hold margin from 20 to 16 ps (run record route-5). The release run, one `make signoff` on a clean checkout of `b298539`, built every stage through extraction and the ECO, and then stopped in the ECO route. The ECO had added one buffer for eight pins 1% over the slew limit, and the router stopped on a pin the ECO had not touched (DRT-1231). Its restart then ended with 509 violations. The ECO route now routes the whole block again from the ECO's guides (`b16f4d4`). That run was continued in the same checkout and had not finished when this was written.
+**Release 1.1 is not signed off yet.** Its flow is commit `b16f4d4` and the later commits on main, which change no stage's result (RTL `e7177ca`, unchanged since 1.0). It cuts the hold buffers from 8,982 to 1,962 by ordering the scan chains by clock leaf, delaying the early clock gates, running a second hold round after each legalization and lowering the hold margin from 20 to 16 ps (run record route-5). The release run, one `make signoff` on a clean checkout of `b298539`, built every stage through extraction and the ECO, and then stopped in the ECO route. The ECO had added one buffer for eight pins 1% over the slew limit, and the router stopped on a pin the ECO had not touched (DRT-1231). Its restart then ended with 509 violations. The ECO route now routes the whole block again from the ECO's guides (`b16f4d4`). That run was continued in the same checkout and had not finished when this was written.
 
 **Release 1.0** is commit `f323510` (flow `fc6e9d7`), signed off by run route-4: SIGNOFF PASS, 27 checks. It can be rebuilt from that commit. Git tags do not reach the landed repository, so releases are named by commit.
 
@@ -24,9 +24,9 @@ HDRP takes 10-bit PQ Y'CbCr 4:2:2 video (BT.2020, narrow range) at two pixels pe
 
 The sign-off figures of 1.1 (power by group, IR drop, clock latency and skew after extraction, port skew, clock-pin slew at TT) come from its sign-off run, which had not run when this was written.
 
-<img src="doc/img/layout.png" width="600" alt="routed layout of route-4">
+<img src="doc/img/layout.png" width="600" alt="routed layout of route-5">
 
-Routed layout of run route-4. Pixels enter on the west edge and SDR leaves on the east edge. The histogram region (north-west) and the curve file (above the SRAM row) are the two register-file regions, the four SRAMs stand in a row on the south edge, and the process-monitor keep-out is the hatched square in the south-west corner. Cells are coloured by unit, and grey cells are buffers, the clock tree and the top's own registers.
+Routed layout of run route-5 after its first detailed route, before the ECO (its ECO route did not finish; route-4's final layout is in its run record). Pixels enter on the west edge and SDR leaves on the east edge. The histogram region (north-west) and the curve file (above the SRAM row) are the two register-file regions, the four SRAMs stand in a row on the south edge, and the process-monitor keep-out is the hatched square in the south-west corner. Cells are coloured by unit, and grey cells are buffers, the clock tree and the top's own registers.
 
 **RTL freeze** was declared at commit `4854143`. From there on, an RTL change needs a reason from a report, a review or a failing test, given in its commit message. One change has been made since: `meta_out_tuser` (commit `e7177ca`), from case 17 of the design review.
 
