@@ -268,7 +268,8 @@ hold-buffers: $(HDRP_BUILD)/4_cts.odb $(HDRP_BUILD)/5_1_grt.odb $(HDRP_BUILD)/6_
 
 # GLOBAL ROUTE
 LAYER_ADJUSTMENTS := M2 0.45 M3 0.3 M4 0.25 M5 0.25 M6 0.25 M7 0.25
-SLEW_MARGIN := 15
+# Slew only: the estimate read up to 30% under extraction on high-fanout loads in route-5 (see global_route.tcl).
+SLEW_MARGIN := 25
 CAP_MARGIN := 15
 GRT_ENV = $(CORNER_ENV) \
   HOLD_MARGIN=$(GRT_HOLD_MARGIN) \

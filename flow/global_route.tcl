@@ -24,7 +24,10 @@ report_stage grt_before_repair
 # REPAIR
 # The resizer routes the nets that it changes by itself. Only the moves of each legalization, and the
 # endpoint buffers, are routed again here. Slew and capacitance are repaired with a margin, because
-# without it some loads of 45-pin nets ended up to 12% over the slew limit after detailed routing.
+# without it some loads of 45-pin nets ended up to 12% over the slew limit after detailed routing. The
+# slew margin is 25%: in route-5, at 15%, the 116 pins over 85% of the limit after extraction read 17%
+# more slew there than in this estimate on average and 30% more at worst (net5168, 248 against 323.5
+# ps), so 25% keeps the worst of them under the limit. Capacitance kept its 15%.
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 join_fences
 global_route -start_incremental
