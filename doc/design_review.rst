@@ -132,19 +132,19 @@ The plan for release 1.1 was read against the records of release 1.0, looking fo
      - A hold floor of +5 ps after extraction is about what the chip's flat timing takes from a block. Route-4's least hold was 12.6 ps at FF in shift (9.8 ps in the hand-off read), and no floor was set at SS.
      - serious
      - Hold at least +8 ps at FF and at SS, in both modes, after extraction and before any ECO hold repair.
-     - route-5's ECO session after extraction (+9.5 ps at FF, +16.9 ps at SS); the release run's final reports and hand-off check are still to come
+     - route-6: ECO session after extraction (+8.7 ps at FF, +17.2 ps at SS); sign-off run (+8.7 ps at FF and +17.3 ps at SS in both modes); final report (+8.3 ps at FF in ``shift``); hand-off check of the views (closest interface 6.8 ps of hold at FF in ``shift``, within its budget)
    * - 17
      - The hold margin is not idle. Route-1 ran with 10 ps and ended at +1.6 ps at FF, route-2 and route-4 ran with 20 ps and ended at +10.3 and +11.4 ps. About 9 ps is lost inside the stage, so a margin taken from the shifts between stages alone would land hold below zero and push repair into the ECO route, which cannot add wires cheaply (DRT-1231).
      - serious
      - Find where the 9 ps is lost and mend it there, set each stage's margin from the measured gap between the margin asked for and the extracted slack, and have the release ECO report no endpoint under its margin.
-     - route-5 record (second hold round after legalization at both stages, gaps per corner); the ECO's line ``hold under 5 ps``
+     - route-5 record (second hold round after legalization at both stages, gaps per corner); route-6 record (gap -9.1 ps at worst from global route to extraction, ECO line ``hold under 5 ps: 0`` at every corner)
    * - 18
      - Balancing the tree moves the clock that the chip is built against, that is the mean insertion delay (334.0 ps SS, 204.6 ps FF in route-4) and every port arc of the timing models.
      - serious
      - Mean insertion delay at SS grows by at most 20 ps. Port register skew is read at each tree build. The integration notes give the change of insertion delay and of the port arcs against 1.0.
-     - integration notes; tree-stage report (``cts_tree ... port register skew``); ``make compare-models``
+     - integration notes, *Changes in release 1.1* (route-6: mean insertion delay +2.0 ps at SS, port arcs by ``make compare-models``); tree-stage report (``cts_tree ... port register skew``); sign-off run of route-6 (port register skew 39.5 ps)
    * - 19
      - The SRAM model asks 50 ps of hold on all 536 driven inputs at every corner, and the SRAMs are clocked later than the registers at FF, so a fixed share of the buffers is out of reach of any tree change, and a bare total of 1,500 could not be met. The kit's delay cells are barred by the platform's default don't-use list.
      - serious
      - Count the SRAM-input buffers separately and state the floor. The total target is at most 4,000 (route-2 needed 4,800 at the same margin). Decide on the delay cells from their delay per cell and per area and a pin-access trial.
-     - route-5 record (``make hold-causes``, SRAM floor, delay-cell trial)
+     - route-5 record (``make hold-causes``, SRAM floor, delay-cell trial); route-6 record (1,961 hold buffers)

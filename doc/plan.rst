@@ -4,7 +4,7 @@ HDRP pre-processor: design plan
 
 HDRP is the encoder-side SL-HDR pre-processor of the broadcast encoder chip. It takes 10-bit PQ Y'CbCr 4:2:2 video (BT.2020, narrow range) at two pixels per clock, maps it to 10-bit SDR 4:2:0 with per-frame luma and chroma curves, and sends the per-frame parameters and statistics that a decoder needs to rebuild the HDR picture. The block is one flat ASAP7 design clocked at 1.125 GHz (888 ps). It has four 256x128 single-port SRAMs (``fakeram_256x128``), which hold one line of chroma for the vertical 4:2:2 to 4:2:0 reduction. The chip has one instance, sized for one 8K60 program.
 
-We planned about 50,000 placed cells. Built with N = 17 curve entries, the block has 58,743 cells at synthesis and 68,072 placed cells in route-4, the release 1.0 run (61,111 in route-5). The 64 histogram bins with their own incrementers and the engine's divider and multiplier take more cells than estimated (see *Sizing*), and hold repair adds 8,982 buffers in route-4 and 1,962 in route-5 (see *Clock tree*).
+We planned about 50,000 placed cells. Built with N = 17 curve entries, the block has 58,743 cells at synthesis and 68,072 placed cells in route-4, the release 1.0 run (61,179 in route-6, the release 1.1 run). The 64 histogram bins with their own incrementers and the engine's divider and multiplier take more cells than estimated (see *Sizing*), and hold repair adds 8,982 buffers in route-4 and 1,961 in route-6 (see *Clock tree*).
 
 Ports, registers and packet formats are in the interface document (*HDRP interface*). This plan defines every operation bit-exactly, and the Python reference model (``model/``) follows it bit for bit.
 
@@ -427,26 +427,26 @@ The SRAM model asks 50 ps of hold on each of the 536 driven inputs at every corn
 Hold buffers
 ------------
 
-Hold buffers are counted by name in each stage's database (``make hold-buffers``), since the resizer's own count starts again whenever it backs out an insertion. Route-4's global-route stage reported 7 and had added 533.
+Hold buffers are counted by name in each stage's database (``make hold-buffers``), since the resizer's own count starts again whenever it backs out an insertion. Route-4's global-route stage reported 7 and had added 533. Route-6's tree-stage database is byte-identical to route-5's, so the causes below are the same for both.
 
 .. list-table::
    :header-rows: 1
 
    * - stage
      - route-4 (release 1.0)
-     - route-5 (release 1.1)
+     - route-6 (release 1.1)
    * - tree stage
      - 8,449
      - 1,733
    * - global route
      - 533
-     - 229
+     - 228
    * - ECO
      - 0
      - 0
    * - in the final database
      - 8,982 (654.8 um2)
-     - 1,962 (143.0 um2)
+     - 1,961 (143.0 um2)
 
 By cause, at the tree stage (``make hold-causes``, each buffer counted once for the endpoints that it reaches):
 
@@ -503,15 +503,15 @@ Repair margins
    * - hold
      - clock tree, global route
      - 16 ps
-     - The hold floor after extraction is 8 ps at FF and at SS in both modes, since the chip's flat timing can read a block's hold a few ps worse. On endpoints within 5 ps of the margin, hold moved from global route to extraction by -0.7 ps on average at FF and by -8.8 ps at worst in route-5 (-9.6 ps in route-4), so 8 ps of margin covers the worst loss. See *Hold margins* below.
+     - The hold floor after extraction is 8 ps at FF and at SS in both modes, since the chip's flat timing can read a block's hold a few ps worse. On endpoints within 5 ps of the margin, hold moved from global route to extraction by -0.7 ps on average at FF and by -8.8 ps at worst in route-5 (-9.6 ps in route-4, -9.1 ps in route-6), so 8 ps of margin covers about the worst loss. Route-6 ended at +8.7 ps at FF. See *Hold margins* below.
    * - hold
      - ECO, on extracted wires
      - 5 ps
      - Parasitics are final there. The chip's flat timing can read a block's hold a few ps worse than the block alone, so the margin is not zero.
    * - slew and capacitance
      - global route
-     - 15%
-     - Without it, some loads of 45-pin nets ended up to 12% over the slew limit after detailed routing.
+     - 25% on slew, 15% on capacitance
+     - On long high-fanout nets, mostly on M2 and M3, extraction read up to 1.30 times the global-route estimate of slew in route-5 (17% more on average over the pins near the limit), which left eight pins of one 47-load net over the limit at 15%. At 25% an estimate stays under 240 ps, and 1.30 times that is under the 320 ps limit. Capacitance read about the same at both stages.
    * - slew and capacitance
      - ECO, on extracted wires
      - 5%

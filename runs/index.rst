@@ -69,7 +69,7 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - 8,449
    * - :doc:`route-5 <route-5>`
      - ``e7177ca``
-     - ECO route (stopped, DRT-1231), release 1.1 run
+     - ECO route (stopped, DRT-1231), first release 1.1 run
      - +27.1 (ECO)
      - 0
      - +9.5 (FF)
@@ -77,3 +77,13 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - 0
      - 61,111
      - 7,946
+   * - :doc:`route-6 <route-6>`
+     - ``e7177ca``
+     - sign-off (PASS), release 1.1
+     - +20.6
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - 61,179
+     - 7,956

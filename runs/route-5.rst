@@ -4,7 +4,7 @@ route-5: hold and clock-tree recovery, release 1.1 run
 
 The fifth routed database and the run of release 1.1. The RTL is unchanged from route-4 (``e7177ca``), and so is the bench. The flow is that of commit ``b298539``. The run started from a clean clone with an empty ``build/`` and ran ``make signoff`` once, which builds every stage, writes and reads back the hand-off views, runs the sign-off command with ``--record`` (12 cores) and then the own checks.
 
-The run built every stage through global route in 20 minutes, the first detailed route in 40, extraction and the ECO, and then stopped in the ECO route stage (below), 90 minutes after it began. The ECO route script was changed (commit ``b16f4d4``), the clone was moved to that commit, and ``make signoff`` was started again in the same checkout, which kept every stage up to the ECO and reran the ECO route. That continuation had finished the first of the full reroute's passes (14,651 violations) when the session had to stop, which ended it, so release 1.1 has no sign-off run yet. Later commits on main remove a setting left at its default (``SRAM_CLOCK_LEVELS``, 0) and change no stage's result.
+The run built every stage through global route in 20 minutes, the first detailed route in 40, extraction and the ECO, and then stopped in the ECO route stage (below), 90 minutes after it began. The ECO route script was changed (commit ``b16f4d4``), the clone was moved to that commit, and ``make signoff`` was started again in the same checkout, which kept every stage up to the ECO and reran the ECO route. That continuation had finished the first of the full reroute's passes (14,651 violations) when the session had to stop, which ended it, so this run has no sign-off. Release 1.1 was signed off by run route-6, with the same tree stage and a wider slew margin at global route. Later commits on main remove a setting left at its default (``SRAM_CLOCK_LEVELS``, 0) and change no stage's result.
 
 .. image:: img/route-5.png
    :width: 600

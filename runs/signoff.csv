@@ -3,15 +3,15 @@ hdrp,bench_chroma_latency_cycles,7
 hdrp,bench_luma_latency_cycles,7
 hdrp,bench_param_load_cycles,600
 hdrp,bench_pixels_per_cycle,2
-hdrp,cell_area_um2,8448.91
+hdrp,cell_area_um2,7955.77
 hdrp,core_area_um2,25421.2
 hdrp,die_area_um2,26829.9
 hdrp,excepted_endpoints,0
 hdrp,exceptions,2
-hdrp,hold_slack_ns,0.011432
+hdrp,hold_slack_ns,0.008705
 hdrp,period_ns,0.888
-hdrp,power_mw,42.2726
-hdrp,setup_slack_ns,0.023554
+hdrp,power_mw,42.1849
+hdrp,setup_slack_ns,0.020579
 hdrp,synth_cells,58743
 hdrp,timed_endpoints,31786
-hdrp,wire_length_um,357949
+hdrp,wire_length_um,355145

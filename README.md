@@ -2,61 +2,65 @@
 
 HDRP takes 10-bit PQ Y'CbCr 4:2:2 video (BT.2020, narrow range) at two pixels per clock on a 40-bit AXI4-Stream, maps it to 10-bit SDR 4:2:0 with per-frame luma and chroma curves, and sends each frame's parameters and statistics on a 32-bit metadata stream. It is one flat ASAP7 block at 1.125 GHz (888 ps) with four 256x128 SRAMs as the chroma line buffer, sized for one 8K60 program.
 
-**Release 1.1 is not signed off yet.** Its flow is commit `b16f4d4` and the later commits on main, which change no stage's result (RTL `e7177ca`, unchanged since 1.0). It cuts the hold buffers from 8,982 to 1,962 by ordering the scan chains by clock leaf, delaying the early clock gates, running a second hold round after each legalization and lowering the hold margin from 20 to 16 ps (run record route-5). The release run, one `make signoff` on a clean checkout of `b298539`, built every stage through extraction and the ECO, and then stopped in the ECO route. The ECO had added one buffer for eight pins 1% over the slew limit, and the router stopped on a pin the ECO had not touched (DRT-1231). Its restart then ended with 509 violations. The ECO route now routes the whole block again from the ECO's guides (`b16f4d4`). That run was continued in the same checkout and had not finished when this was written.
+**Release 1.1** is flow commit `dbc2322` (RTL `e7177ca`, unchanged since 1.0), signed off by run route-6: SIGNOFF PASS, 27 checks, from one `make signoff` on a clean checkout with an empty `build/`, every own check passing. Later commits change only documents and run records. It cuts the hold buffers from 8,982 to 1,961 by ordering the scan chains by clock leaf, delaying the early clock gates, running a second hold round after each legalization and lowering the hold margin from 20 to 16 ps (run record route-5). Global route now repairs slew with a 25% margin, because the estimate read up to 30% under extraction on long high-fanout nets (run record route-6).
 
 **Release 1.0** is commit `f323510` (flow `fc6e9d7`), signed off by run route-4: SIGNOFF PASS, 27 checks. It can be rebuilt from that commit. Git tags do not reach the landed repository, so releases are named by commit.
 
-| figure | 1.0 (route-4, signed off) | 1.1 (route-5, through the ECO) |
+| figure | 1.0 (route-4) | 1.1 (route-6) |
 |---|---|---|
-| hold buffers in the database | 8,982 (654.8 um2) | 1,962 (143.0 um2) |
-| placed cells | 68,072 | 61,111 |
-| cell area, utilization of the fixed core | 8,449 um2, 55.8% | 7,946 um2, 53.8% |
-| setup at SS, func, after extraction | +3.6 ps before the ECO, +23.6 ps after | -8.5 ps before the ECO, +27.1 ps after (41 SLVT swaps) |
-| hold at FF after extraction, before ECO repair | +11.4 ps | +9.5 ps (target at least +8) |
-| hold at SS after extraction, before ECO repair | +16.8 ps | +16.9 ps |
-| ECO: endpoints under its 5 ps hold margin | 0 | 0 |
-| slew or capacitance over a limit after extraction | none | 8 pins on one 47-load net at FF and SS, 3.5 ps over at worst |
-| gate skew against the register tree before repair, SS | -35.7 to +45.7 ps | -17.1 to +45.7 ps |
-| port register skew at SS, tree stage | 30.6 ps | 24.2 ps |
-| mean insertion delay at SS, tree stage | 358.7 ps | 362.0 ps |
-| clock-pin slew at TT, global route | 40.6 ps | 50.3 ps (target 55) |
-| SLVT | 95 (0.1%) | 129 (0.2%) after the ECO |
+| hold buffers in the database | 8,982 (654.8 um2) | 1,961 (143.0 um2) |
+| placed cells | 68,072 | 61,179 |
+| cell area, utilization of the fixed core | 8,449 um2, 55.8% | 7,956 um2, 53.8% |
+| setup at SS, func | +23.6 ps | +20.6 ps |
+| hold at FF, func and shift | +11.4 ps | +8.7 ps |
+| hold at SS, func and shift | +15.3 ps | +17.3 ps |
+| hold after extraction before ECO repair, FF / SS | +11.4 / +16.8 ps | +8.7 / +17.2 ps (target at least +8) |
+| ECO: endpoints under its 5 ps hold margin, new wires | 0, none | 0, none |
+| mean insertion delay at SS / FF | 334.0 / 204.6 ps | 336.0 / 205.8 ps |
+| clock skew at SS | 61.5 ps | 71.8 ps |
+| port register skew at SS (limit 44.4) | 35.2 ps | 39.5 ps |
+| clock-pin slew at TT (limit 60) | 39.4 ps | 41.0 ps |
+| SLVT | 95 (0.1%) | 102 (0.2%) |
+| static IR drop, worst rail | 0.98% | 0.99% (VSS) |
+| power at the workload, TT | 42.3 mW | 42.2 mW |
+| of which SRAMs, clock tree, registers, other logic | 28.6, 5.7, 5.3, 2.6 mW | 28.6, 5.8, 5.3, 2.4 mW |
+| leakage, in the groups above | 0.60 mW | 0.59 mW |
 
-The sign-off figures of 1.1 (power by group, IR drop, clock latency and skew after extraction, port skew, clock-pin slew at TT) come from its sign-off run, which had not run when this was written.
+Slack is that of the sign-off command, and the hold before ECO repair is from the ECO's session (functional constraints, `scan_en` free). A chip built against 1.0 sees the clock at the registers 2.0 ps later at SS and 1.2 ps later at FF, and some port arcs moved by up to 52 ps (integration notes, *Changes in release 1.1*).
 
-<img src="doc/img/layout.png" width="600" alt="routed layout of route-5">
+<img src="doc/img/layout.png" width="600" alt="final layout of route-6">
 
-Routed layout of run route-5 after its first detailed route, before the ECO (its ECO route did not finish; route-4's final layout is in its run record). Pixels enter on the west edge and SDR leaves on the east edge. The histogram region (north-west) and the curve file (above the SRAM row) are the two register-file regions, the four SRAMs stand in a row on the south edge, and the process-monitor keep-out is the hatched square in the south-west corner. Cells are coloured by unit, and grey cells are buffers, the clock tree and the top's own registers.
+Final layout of run route-6. Pixels enter on the west edge and SDR leaves on the east edge. The histogram region (north-west) and the curve file (above the SRAM row) are the two register-file regions, the four SRAMs stand in a row on the south edge, and the process-monitor keep-out is the hatched square in the south-west corner. Cells are coloured by unit, and grey cells are buffers, the clock tree and the top's own registers.
 
 **RTL freeze** was declared at commit `4854143`. From there on, an RTL change needs a reason from a report, a review or a failing test, given in its commit message. One change has been made since: `meta_out_tuser` (commit `e7177ca`), from case 17 of the design review.
 
 ## Targets
 
-Slack is after extraction, with 5% OCV derates and the specification's uncertainty. Every figure is from the sign-off run of route-4 unless the source says otherwise.
+Slack is after extraction, with 5% OCV derates and the specification's uncertainty. Every figure is from the sign-off run of route-6 (release 1.1) unless the source says otherwise.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| setup, SS 0.63 V 100 C, mode func | 888 ps | +23.6 ps | route-4 |
-| hold, fast corner | met | +11.4 ps (FF, func and shift), +15.3 ps (SS) | route-4 |
-| scan shift, 100 MHz | met | setup +6.5 ns, hold +11.4 ps | route-4 |
-| throughput | 2.0 pixels per cycle | 2.0 | bench `workload`, route-4 |
-| parameter load | at most 4,000 cycles | 600 (N = 17) | bench `workload`, route-4 |
-| luma latency | at most 8 cycles | 7 | bench `workload`, route-4 |
-| chroma latency | at most 12 cycles | 7 | bench `workload`, route-4 |
-| placed cells | about 50,000 | 68,072 (N = 17; 58,743 at synthesis) | route-4 |
-| Vt mix | SLVT at most 32% of cells | 0.1% (95 cells), the rest LVT | route-4, `make check-vt` |
-| outline | 1.3:1, fixed at freeze, die at most 26,831 um2 | 186.786 x 143.640 um (26,830 um2), 55.8% utilization after repair | route-4 |
-| clock tree | clock-pin slew at TT at most 60 ps | 39.4 ps; latency 334 ps (SS) and 205 ps (FF), skew 62 ps (SS) | route-4 |
-| port register skew | at most 5% of the period | 35.2 ps at SS, limit 44.4 | route-4 |
-| keep-out | south-west square, one fifth of the height | no cells, rows or M1-M3 shapes, routed wires included | route-4, `scripts/check_floorplan.py` |
-| register-file regions | each at most a fifth of the core | curve file 2.5%, histogram 9.8% | route-4, `make check-floorplan` |
-| pin edges | pixel west, SDR east, metadata north | as specified | route-4, `make check-floorplan` |
-| routing layers | M1 to M7 | nothing above M7, 0 router violations | route-4 |
-| static IR drop | at most 3% per rail | 0.98% (VDD), 0.98% (VSS) | route-4 |
-| power, workload at TT | | 42.3 mW, of which 28.6 mW in the SRAMs | route-4 |
-| DRC and LVS | clean | 0 violations; LVS passed | route-4 |
-| coverage and mutants | 90% lines and branches; mutant bars | 100% lines and branches; 93.3% of all mutants, 95% of control | route-4 |
-| SIGNOFF PASS | | PASS | route-4 |
+| setup, SS 0.63 V 100 C, mode func | 888 ps | +20.6 ps | route-6 |
+| hold, fast corner | met | +8.7 ps (FF, func and shift), +17.3 ps (SS) | route-6 |
+| scan shift, 100 MHz | met | setup +6.5 ns, hold +8.7 ps | route-6 |
+| throughput | 2.0 pixels per cycle | 2.0 | bench `workload`, route-6 |
+| parameter load | at most 4,000 cycles | 600 (N = 17) | bench `workload`, route-6 |
+| luma latency | at most 8 cycles | 7 | bench `workload`, route-6 |
+| chroma latency | at most 12 cycles | 7 | bench `workload`, route-6 |
+| placed cells | about 50,000 | 61,179 (N = 17; 58,743 at synthesis) | route-6 |
+| Vt mix | SLVT at most 32% of cells | 0.2% (102 cells), the rest LVT | route-6, `make check-vt` |
+| outline | 1.3:1, fixed at freeze, die at most 26,831 um2 | 186.786 x 143.640 um (26,830 um2), 53.8% utilization after repair | route-6 |
+| clock tree | clock-pin slew at TT at most 60 ps | 41.0 ps; latency 336 ps (SS) and 206 ps (FF), skew 72 ps (SS) | route-6 |
+| port register skew | at most 5% of the period | 39.5 ps at SS, limit 44.4 | route-6 |
+| keep-out | south-west square, one fifth of the height | no cells, rows or M1-M3 shapes, routed wires included | route-6, `scripts/check_floorplan.py` on the final database |
+| register-file regions | each at most a fifth of the core | curve file 2.5%, histogram 9.8% | route-6, `make check-floorplan` |
+| pin edges | pixel west, SDR east, metadata north | as specified | route-6, `make check-floorplan` |
+| routing layers | M1 to M7 | nothing above M7, 0 router violations | route-6 |
+| static IR drop | at most 3% per rail | 0.97% (VDD), 0.99% (VSS) | route-6 |
+| power, workload at TT | | 42.2 mW, of which 28.6 mW in the SRAMs | route-6 |
+| DRC and LVS | clean | 0 violations; LVS passed | route-6 |
+| coverage and mutants | 90% lines and branches; mutant bars | 100% lines and branches; 93.3% of all mutants, 95% of control | route-6 |
+| SIGNOFF PASS | | PASS | route-6 |
 
 The SRAM has a single typical timing and power view, so slack on paths through it and the SRAM's power are estimates.
 
@@ -66,13 +70,14 @@ Nothing is open in `signoff/pending`. These are known and left as they are:
 
 * Seven mutants survive across the two draws (seeds 1 and 2). Each changes nothing at the ports at N = 17, for the reasons given in `tb/README.md`. Three survivors of earlier runs are now caught.
 * The block needs a reset of at least three edges (*HDRP interface*, Reset). After a pulse of one edge, a pixel beat offered in the first cycle after reset is taken and lost.
-* Release 1.1 is not signed off (see above). Until it is, release 1.0 is the signed-off block.
-* Hold buffers: 1,962 in route-5, of which 632 serve SRAM inputs alone at the tree stage. The SRAM model's 50 ps of hold is a floor that the tree does not remove (709 BUFx2 by the cell's unloaded delay). The kit's delay cells stay barred. HB2xp67 would save about a quarter of the hold cells and routed cleanly in a trial, and is the first candidate for the next release (run record route-5).
-* Two late clock gates (band accumulator 14 at +45.7 ps and histogram bin 27 at +24.9 ps against the register tree at SS) are left over the 20 ps target, because taking their clock from higher in the tree made their clock pins' slew at TT too high at global route.
-* After extraction, eight loads of one 47-load net (``net5168``, driven by ``BUFx6f``) were up to 3.5 ps over the 320 ps slew limit at FF and SS, although global route repairs slew with a 15% margin. The ECO repairs them, at the cost of a full detailed route.
-* The ECO's incremental route was not needed in route-4. Tried on route-3's database, the router stopped twice on pins that the ECO had not touched, with no access point (DRT-1231). The stage then takes that net's wires off and restarts the router, but each restart begins again from the first pass, so an ECO that needs new wires costs about as much as a full route (run record route-4).
+* Hold buffers: 1,961 in route-6, of which 632 serve SRAM inputs alone at the tree stage. The SRAM model's 50 ps of hold is a floor that the tree does not remove (709 BUFx2 by the cell's unloaded delay). The kit's delay cells stay barred. HB2xp67 would save about a quarter of the hold cells and routed cleanly in a trial, and is the first candidate for the next release (run record route-5).
+* Hold at FF is +8.7 ps, 0.7 ps over the release's +8 ps floor. The worst endpoint lost 9.1 ps from global route to extraction, against the 8 ps that the 16 ps margin allows for (run record route-6).
+* In the hand-off read of the views in a small top, the closest interface is hold at FF on the reset and scan inputs, 6.8 ps in `shift` and 9.7 ps in `func` (9.8 and 12.2 ps in 1.0), inside its budget (integration notes).
+* Gated clock branches: after extraction six gates are more than 20 ps late against the register tree at SS (band accumulator 14 at +50.1 ps, band accumulator 5 at +45.4 ps), against two at the tree stage, because the branches read later once routed than on placement wires. Band accumulator 5 holds two chain-end registers, which set port register skew at 39.5 ps (limit 44.4, 24.2 ps at the tree stage). Taking the late gates' clock from higher in the tree made their clock pins' slew at TT too high at global route (run record route-5).
+* The worst setup path at SS (+20.6 ps) runs through a placement buffer that drives 26 loads along a long M2 and M3 wire (run record route-6).
+* Global route repairs slew with a 25% margin, set from route-5's estimate-to-extraction ratio of up to 1.30. A full detailed route after the ECO routed clean once (the control run in the route-6 record) but left nine other pins 0.6 ps over the slew limit, so an ECO that needs new wires is still no cheap repair.
 * The DRC deck ran on the windows that the sign-off command samples.
-* The `rtl` check proved 23,178 of its 23,413 compare points between the RTL and the final netlist. The other 235 rest on 20,000 random cycles.
+* The `rtl` check proved 23,177 of its 23,413 compare points between the RTL and the final netlist in route-6. The other 236 rest on 20,000 random cycles.
 
 ## Using it
 
@@ -89,7 +94,9 @@ Other targets:
 | `make cases` | regenerates the bench's cases in `tests/cases/` from the reference model |
 | `make synth`, `make floorplan`, `make place` | the flow stages, into `build/hdrp/` |
 | `make cts`, `make grt`, `make route` | clock tree, global route, detailed route |
-| `make eco` | ECO on the routed database: SLVT swaps for setup, then slew, capacitance and hold repair where still needed, with only the changed nets routed again |
+| `make eco` | ECO on the routed database: SLVT swaps for setup, then slew, capacitance and hold repair where still needed. If a repair leaves nets without wires, the block is routed again from the ECO's global-route guides |
+| `make hold-causes`, `make hold-buffers` | hold endpoints and buffers of the tree stage by cause, and hold buffers counted by name at each stage |
+| `make compare-models BASELINE_VIEWS=dir` | every port arc of the hand-off Liberty models against an earlier release's |
 | `make final` | fill, GDS, extraction and final timing at the slow, fast and typical corners |
 | `make handoff` | hand-off views in `build/hdrp/handoff/` (GDS, abstract LEF, netlists, SPEF, SDC by mode and corner, Liberty at SS and FF), each read back once |
 | `make signoff` | everything above, then the sign-off command and the own checks (hours) |
