@@ -164,6 +164,9 @@ Route-4 is release 1.0. Sign-off figures are the sign-off command's (``report.js
    * - figure
      - route-4 (1.0)
      - route-6 (1.1)
+   * - tree-stage hold buffers by cause (``make hold-causes``, first round): scan hops, SRAM inputs, functional, port, shared or unlisted
+     - 7,029, 539, 60, 150, 671 (margin 20 ps)
+     - 625, 632, 98, 139, 227 (margin 16 ps, route-5's tree, byte-identical)
    * - hold buffers in the database (``make hold-buffers``)
      - 8,982 (654.8 um2)
      - 1,961 (143.0 um2): 1,733 at the tree stage, 228 at global route
@@ -188,9 +191,9 @@ Route-4 is release 1.0. Sign-off figures are the sign-off command's (``report.js
    * - mean insertion delay at SS / FF
      - 334.0 / 204.6 ps
      - 336.0 / 205.8 ps
-   * - clock skew at SS
-     - 61.5 ps
-     - 71.8 ps
+   * - clock skew at SS / FF
+     - 61.5 / 48.8 ps
+     - 71.8 / 48.3 ps
    * - port register skew at SS (limit 44.4)
      - 35.2 ps
      - 39.5 ps
@@ -225,7 +228,12 @@ Route-4 is release 1.0. Sign-off figures are the sign-off command's (``report.js
      - 0.60 mW
      - 0.59 mW
 
-With 7,021 fewer hold buffers, combinational power fell by 0.14 mW. The flow's own final report gives power groups at OpenSTA's default activity (211.0 mW in route-6), which is no workload and is not compared. The change of each port arc of the timing models against 1.0 is in the integration notes, *Changes in release 1.1* (``make compare-models``).
+With 7,021 fewer hold buffers, combinational power fell by 0.14 mW. The flow's own final report gives power groups at OpenSTA's default activity (211.0 mW in route-6), which is no workload and is not compared. The change of each port arc of the timing models against 1.0 is in the integration notes, *Changes in release 1.1*. ``make compare-models BASELINE_VIEWS=...``, run in the clone after the run with the 1.0 hand-off models, ended with:
+
+.. code-block:: text
+
+   slow: compared 642 arcs of 161 pins in 78 lines, largest change -52.22 ps at pix_in_tlast clk setup_rising rise_constraint
+   fast: compared 642 arcs of 161 pins in 78 lines, largest change -29.26 ps at scan_in[15] clk setup_rising fall_constraint
 
 Targets of the release
 ======================

@@ -9,6 +9,7 @@ HDRP takes 10-bit PQ Y'CbCr 4:2:2 video (BT.2020, narrow range) at two pixels pe
 | figure | 1.0 (route-4) | 1.1 (route-6) |
 |---|---|---|
 | hold buffers in the database | 8,982 (654.8 um2) | 1,961 (143.0 um2) |
+| tree-stage hold buffers by cause: scan hops, SRAM inputs, functional, port, shared or unlisted (`make hold-causes`, first round) | 7,029, 539, 60, 150, 671 (margin 20 ps) | 625, 632, 98, 139, 227 (margin 16 ps) |
 | placed cells | 68,072 | 61,179 |
 | cell area, utilization of the fixed core | 8,449 um2, 55.8% | 7,956 um2, 53.8% |
 | setup at SS, func | +23.6 ps | +20.6 ps |
@@ -17,7 +18,7 @@ HDRP takes 10-bit PQ Y'CbCr 4:2:2 video (BT.2020, narrow range) at two pixels pe
 | hold after extraction before ECO repair, FF / SS | +11.4 / +16.8 ps | +8.7 / +17.2 ps (target at least +8) |
 | ECO: endpoints under its 5 ps hold margin, new wires | 0, none | 0, none |
 | mean insertion delay at SS / FF | 334.0 / 204.6 ps | 336.0 / 205.8 ps |
-| clock skew at SS | 61.5 ps | 71.8 ps |
+| clock skew at SS / FF | 61.5 / 48.8 ps | 71.8 / 48.3 ps |
 | port register skew at SS (limit 44.4) | 35.2 ps | 39.5 ps |
 | clock-pin slew at TT (limit 60) | 39.4 ps | 41.0 ps |
 | SLVT | 95 (0.1%) | 102 (0.2%) |
