@@ -266,9 +266,30 @@ hold-buffers: $(HDRP_BUILD)/4_cts.odb $(HDRP_BUILD)/5_1_grt.odb $(HDRP_BUILD)/6_
 	  grep "^hold buffers" $(HDRP_BUILD)/logs/hold_buffers.log || { echo "no count for $$db"; exit 1; }; \
 	done
 
+# CLOCK AND SLEW ON EXTRACTED WIRES
+# Readings for the run record, one corner a session: gate and port register skew on the final database,
+# and the slew of pins near the limit at global route against extraction, which sets SLEW_MARGIN.
+.PHONY: extracted-clock slew-gap
+extracted-clock: $(HDRP_BUILD)/6_final.spef
+	@for corner in slow fast; do \
+	  $(REPORT_ENV) CORNERS=$$corner SDC_FILE=constraints/func.sdc \
+	    openroad -exit -no_splash -threads $(FLOW_THREADS) scripts/extracted_clock.tcl \
+	    > $(HDRP_BUILD)/logs/extracted_clock_$$corner.log 2>&1 || { tail -n 5 $(HDRP_BUILD)/logs/extracted_clock_$$corner.log; exit 1; }; \
+	  grep -E "^final" $(HDRP_BUILD)/logs/extracted_clock_$$corner.log || { echo "no reading for $$corner"; exit 1; }; \
+	done
+
+SLEW_NEAR_ENV = $(CORNER_ENV) SDC_FILE=constraints/func.sdc
+slew-gap: $(HDRP_BUILD)/5_1_grt.odb $(HDRP_BUILD)/5_route.spef
+	$(call logged,$(HDRP_BUILD)/logs/slew_estimate.log,$(SLEW_NEAR_ENV) INPUT_DB=$(HDRP_BUILD)/5_1_grt.odb \
+	  SLEW_FLOOR=224 OUTPUT_FILE=$(HDRP_BUILD)/reports/slew_estimate.txt \
+	  openroad -exit -no_splash -threads $(FLOW_THREADS) scripts/slew_near_limit.tcl)
+	$(call logged,$(HDRP_BUILD)/logs/slew_extracted.log,$(SLEW_NEAR_ENV) INPUT_DB=$(HDRP_BUILD)/5_route.odb \
+	  SLEW_SPEF=$(HDRP_BUILD)/5_route.spef SLEW_FLOOR=272 OUTPUT_FILE=$(HDRP_BUILD)/reports/slew_extracted.txt \
+	  openroad -exit -no_splash -threads $(FLOW_THREADS) scripts/slew_near_limit.tcl)
+	@python3 scripts/slew_gap.py $(HDRP_BUILD)/reports/slew_estimate.txt $(HDRP_BUILD)/reports/slew_extracted.txt
+
 # GLOBAL ROUTE
 LAYER_ADJUSTMENTS := M2 0.45 M3 0.3 M4 0.25 M5 0.25 M6 0.25 M7 0.25
-# Slew only: the estimate read up to 30% under extraction on high-fanout loads in route-5 (see global_route.tcl).
 SLEW_MARGIN := 25
 CAP_MARGIN := 15
 GRT_ENV = $(CORNER_ENV) \

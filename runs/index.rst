@@ -87,3 +87,13 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - 0
      - 61,179
      - 7,956
+   * - :doc:`route-5 control <route-6>`
+     - ``e7177ca``
+     - sign-off (FAIL: electrical), route-5's flow with the full ECO reroute
+     - +24.3
+     - 0
+     - +7.1 (FF)
+     - 0
+     - 0
+     - 61,111
+     - 7,946

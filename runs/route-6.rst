@@ -26,7 +26,13 @@ The one change is the slew margin of the global-route repair, from 15% to 25%. O
                              load _078373_/A2 248.07   load _078372_/A2 248.07   driver slew 110.9
    5_route.odb, extracted:   load _078372_/A2 323.54   load _078373_/A2 323.45   driver slew 106.9
 
-The driver's slew agrees, and the loads' does not, so the loss is in the wire. The net runs 133 um, mostly on M2 and M3, and its extracted resistance summed over the net is 7.9 kohm, against about 5 kohm from the platform's layer values. Of the 116 pins over 85% of the limit after extraction, 103 were also over 70% in the estimate. These read 17% more slew after extraction on average, and 30% at worst. A margin of 25% keeps an estimate of at most 240 ps, and 240 ps times 1.30 is 312 ps, under the 320 ps limit.
+The driver's slew agrees, and the loads' does not, so the loss is in the wire. The net runs 133 um, mostly on M2 and M3, and its extracted resistance summed over the net is 7.9 kohm, against about 5 kohm from the platform's layer values. ``make slew-gap`` compares the pins over 85% of the limit after extraction (272 ps) with those over 70% in the global-route estimate (224 ps). On route-5's databases, with the scripts run by hand at that run's settings:
+
+.. code-block:: text
+
+   slew gap: 116 pins near the limit after extraction, 103 also in the estimate, extracted over estimate mean 1.174, worst 1.304 at _078372_/A2 (248.1 to 323.5 ps)
+
+The pins near the limit read 17% more slew after extraction on average, and 30% at worst. A margin of 25% keeps an estimate of at most 240 ps, and 240 ps times 1.30 is 312 ps, under the 320 ps limit.
 
 The margin was judged on route-5's tree-stage database at global route before the run:
 
@@ -62,6 +68,14 @@ A second clone, of route-5's flow at ``e922692``, ran ``make signoff`` on the sa
    FAIL  electrical   11 of 13 items passed, 117 s
            fail slew/func/FF: 9 pins over; worst _081016_/A2 0.3206 ns (at most 0.32), _080757_/A2 0.3206 ns (at most 0.32)
    SIGNOFF FAIL hdrp (not signed off): 26 passed; failed: electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+In route-6 itself, ``make slew-gap`` run in the clone after the run read:
+
+.. code-block:: text
+
+   slew gap: 51 pins near the limit after extraction, 19 also in the estimate, extracted over estimate mean 1.299, worst 1.311 at _080490_/B (226.1 to 296.4 ps)
+
+The worst estimate was 236.4 ps and the worst extracted slew 299.0 ps. The ratio reached 1.31, a little over route-5's, so the 25% margin has about 5 ps in hand at the worst ratio (240 ps times 1.31 is 314 ps).
 
 So a full reroute after the ECO is not a repair that converges on its own. Slew has to be met before detailed routing, which the larger margin does.
 
@@ -142,7 +156,7 @@ The SRAM's clock pin arrives 54 ps after the write-data register's, and the mode
 Clock tree after extraction
 ===========================
 
-The final database, read with its SPEF at SS and FF by the flow's own reports (``report_branch_skew``, ``report_port_skew``):
+The final database, read with its SPEF at SS and FF by the flow's own procs (``report_branch_skew``, ``report_port_skew``), one corner a session. ``make extracted-clock``, run in the clone after the run, gives these lines:
 
 .. code-block:: text
 
@@ -302,5 +316,6 @@ Not checked
 * The DRC deck ran on 57 of the die's 285 windows, as the sign-off command samples them.
 * The ``rtl`` check proved 23,177 of its 23,413 compare points. The other 236 rest on 20,000 random cycles.
 * The delay cells were not tried in this run (route-5 record).
-* The gate skew and port register skew after extraction were read with the flow's own procs in a session outside the make targets, on this run's final database and SPEF. The final report does not print them.
+* The gate skew and port register skew after extraction, and the slew gap, come from ``make extracted-clock`` and ``make slew-gap``, which ``make signoff`` does not run. They were run in the clone after the run and are readings, not checks.
+* The control run of route-5's flow kept route-5's commit (``e922692``) and was not recorded with ``--record``.
 * The control run of route-5's flow was stopped after its failed sign-off, so its own checks did not run.

@@ -2,7 +2,7 @@
 
 HDRP takes 10-bit PQ Y'CbCr 4:2:2 video (BT.2020, narrow range) at two pixels per clock on a 40-bit AXI4-Stream, maps it to 10-bit SDR 4:2:0 with per-frame luma and chroma curves, and sends each frame's parameters and statistics on a 32-bit metadata stream. It is one flat ASAP7 block at 1.125 GHz (888 ps) with four 256x128 SRAMs as the chroma line buffer, sized for one 8K60 program.
 
-**Release 1.1** is flow commit `dbc2322` (RTL `e7177ca`, unchanged since 1.0), signed off by run route-6: SIGNOFF PASS, 27 checks, from one `make signoff` on a clean checkout with an empty `build/`, every own check passing. Later commits change only documents and run records. It cuts the hold buffers from 8,982 to 1,961 by ordering the scan chains by clock leaf, delaying the early clock gates, running a second hold round after each legalization and lowering the hold margin from 20 to 16 ps (run record route-5). Global route now repairs slew with a 25% margin, because the estimate read up to 30% under extraction on long high-fanout nets (run record route-6).
+**Release 1.1** is flow commit `dbc2322` (RTL `e7177ca`, unchanged since 1.0), signed off by run route-6: SIGNOFF PASS, 27 checks, from one `make signoff` on a clean checkout with an empty `build/`, every own check passing. Later commits change documents and run records, and add two readings that no stage uses (`make extracted-clock`, `make slew-gap`). It cuts the hold buffers from 8,982 to 1,961 by ordering the scan chains by clock leaf, delaying the early clock gates, running a second hold round after each legalization and lowering the hold margin from 20 to 16 ps (run record route-5). Global route now repairs slew with a 25% margin, because the estimate read up to 30% under extraction on long high-fanout nets (run record route-6).
 
 **Release 1.0** is commit `f323510` (flow `fc6e9d7`), signed off by run route-4: SIGNOFF PASS, 27 checks. It can be rebuilt from that commit. Git tags do not reach the landed repository, so releases are named by commit.
 
@@ -98,6 +98,7 @@ Other targets:
 | `make eco` | ECO on the routed database: SLVT swaps for setup, then slew, capacitance and hold repair where still needed. If a repair leaves nets without wires, the block is routed again from the ECO's global-route guides |
 | `make hold-causes`, `make hold-buffers` | hold endpoints and buffers of the tree stage by cause, and hold buffers counted by name at each stage |
 | `make compare-models BASELINE_VIEWS=dir` | every port arc of the hand-off Liberty models against an earlier release's |
+| `make extracted-clock`, `make slew-gap` | gate and port register skew on the final database, and slew near the limit at global route against extraction |
 | `make final` | fill, GDS, extraction and final timing at the slow, fast and typical corners |
 | `make handoff` | hand-off views in `build/hdrp/handoff/` (GDS, abstract LEF, netlists, SPEF, SDC by mode and corner, Liberty at SS and FF), each read back once |
 | `make signoff` | everything above, then the sign-off command and the own checks (hours) |
