@@ -29,18 +29,19 @@ power-sources: build/hdrp/2_floorplan.odb
 
 # FULL SIGN-OFF
 # Rebuilds every stage that changed, then runs the sign-off command and the project's own checks on
-# release 1.1 and on the release 1.2 ECO made from its database. The ECO's stages run while release 1.1
-# is judged, and the two sign-off runs record one after the other, since both write runs/signoff.csv.
+# release 1.1 and on the release 1.2 ECO made from its database. The parts run one after the other: the
+# ECO route's own check session took about 24 GB beside the router's, and was stopped once for memory
+# when other work ran beside it. Both sign-off runs write runs/signoff.csv.
 SIGNOFF_CORES ?= 12
-SIGNOFF_SHARED_CORES ?= 8
 
 .PHONY: signoff-1.1
 signoff: final handoff
-	$(MAKE) --no-print-directory -j2 signoff-1.1 eco1-handoff
+	$(MAKE) --no-print-directory signoff-1.1
+	$(MAKE) --no-print-directory eco1-handoff
 	signoff run signoff/hdrp_eco1.toml -j $(SIGNOFF_CORES) --record
 	$(MAKE) --no-print-directory eco1-checks
 
 # The run writes its figures to runs/signoff.csv, which later runs are held to.
 signoff-1.1: final handoff
-	signoff run signoff/hdrp.toml -j $(SIGNOFF_SHARED_CORES) --record
+	signoff run signoff/hdrp.toml -j $(SIGNOFF_CORES) --record
 	$(MAKE) --no-print-directory own-checks
