@@ -167,7 +167,7 @@ The plan for release 1.2, a functional ECO on release 1.1's routed database that
      - A pulse of one edge breaks the output ports as well as the input. With ``rst_n`` low at E0 alone, ``meta_out_tvalid`` is released at E2 while the metadata unit's ``load`` still sees its state from before its reset acts, so a word of the abandoned packet is loaded at E2 and sent at E3. The SDR head beat loaded at E0 is sent at E1. Mending ``pix_in_tready`` alone leaves every one-edge run failing.
      - serious
      - Every handshake flop of the three ports, with the outputs' ``tuser`` and ``tlast``, is low from the first edge that samples ``rst_n`` low, and no output port loads while its unit's reset register is set. ``rst_n`` reaches those eight flops within the cycle, with a stated budget, buffering and placement.
-     - ECO bench run ``reset_pulse`` (one-edge pulses in mid-frame, mid-load and mid-packet, a two-edge pulse); its failing lines on the 1.1 RTL (``make eco1-bench-on-1.1``); sign-off run of ``hdrp_eco1`` in route-7 (``slack`` passed on the new paths from ``rst_n``)
+     - ECO bench run ``reset_pulse`` (one-edge pulses in mid-frame, mid-load and mid-packet, a two-edge pulse); its failing lines on the 1.1 RTL (``make eco1-bench-on-1.1``); sign-off runs of ``hdrp_eco1`` in route-7 and route-8 (``slack`` passed on the new paths from ``rst_n``)
    * - 23
      - The new runs could not show the change on 1.1. After a two-edge pulse, 1.1 clears ``pix_in_tready`` at E1 and refuses a beat in the first cycle after reset, so that run passes on 1.1, and the bench's reset checks start at the third edge.
      - serious
@@ -182,12 +182,12 @@ The plan for release 1.2, a functional ECO on release 1.1's routed database that
      - The +8 ps hold goal could not be met. The 1.1 ECO repairs to its 5 ps margin, the new paths start at ports with a minimum input delay of 0, route-6 lost up to 9.6 ps on port endpoints from estimate to extraction, and the untouched worst endpoint is at +8.7 ps while the router moves neighbours.
      - serious
      - New and rerouted endpoints are repaired to +8 ps plus the measured loss. After extraction one hold round takes any endpoint under +8 ps, and its buffers are counted.
-     - route-7 record (repair to 18 ps on the patch's paths; after extraction no endpoint under 8 ps, 0 buffers); sign-off run of ``hdrp_eco1`` in route-7 (hold +8.7 ps at FF)
+     - route-7 record (repair to 18 ps on the patch's paths; after extraction no endpoint under 8 ps, 0 buffers); sign-off runs of ``hdrp_eco1`` in route-7 and route-8 (hold +8.7 ps at FF)
    * - 26
      - The four-state reset check cannot run a one-edge pulse. It refuses pulses under three edges, checks only from the third edge and reads the synthesis netlist, so it fails or looks at the wrong design.
      - serious
      - The pulse length becomes a setting, the check starts at the edge after the pulse, and it runs on the ECO's final netlist as well as on 1.1's.
-     - four-state reset check with ``--after-pulse`` on the ECO's final netlist (``make eco1-checks``, route-7), and its self-test on 1.1's final netlist
+     - four-state reset check with ``--after-pulse`` on the ECO's final netlist (``make eco1-checks``, route-7 and route-8), and its self-test on 1.1's final netlist
    * - 27
      - Every site of the final database is filled, so with every start cell locked a new cell has no room.
      - minor
@@ -197,7 +197,7 @@ The plan for release 1.2, a functional ECO on release 1.1's routed database that
      - ``make check-floorplan`` reads only the floorplan and placed databases, so it would not see the ECO's layout.
      - minor
      - The floorplan check runs with ``--placed`` on the ECO's final database.
-     - floorplan check on the ECO database (``make eco1-checks``, route-7)
+     - floorplan check on the ECO database (``make eco1-checks``, route-7 and route-8)
    * - 29
      - The plan credited the nine pins over slew after a full reroute to 1.1. They came from the control run of route-5's flow at a 15% slew margin, and route-5's one ECO buffer has no counterpart in 1.1's database.
      - minor

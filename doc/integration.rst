@@ -527,7 +527,7 @@ Release 1.2 is a functional ECO on the release 1.1 database. The outline, pins, 
 * A chip built on 1.2 may give ``rst_n`` a pulse of any length from one edge up. Every port's handshake is low from the edge after the first one that samples ``rst_n`` low until three edges after the last one (*HDRP interface*, Reset). A chip built on 1.1 must keep its pulse of at least three edges.
 * ``rst_n`` now reaches the eight port handshake flops within the cycle, so its setup arc is a real path across the die. It keeps the input budget of any data input (445 ps), and the chip's reset controller must meet it like a data output.
 
-``make compare-models`` compares the 1.2 models of route-7 with the 1.1 models rebuilt from the release 1.1 commit. Every arc that moved by more than 5 ps at either corner is below, at the first point of each table. The other arcs moved by less than 1 ps.
+``make compare-models`` compares the 1.2 models with the 1.1 models. Route-7 compared them first, and route-8, the release run, built both sets from one clean run and gave the same tables; its 1.2 models are byte-identical to route-7's. Every arc that moved by more than 5 ps at either corner is below, at the first point of each table. The other arcs moved by less than 1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -561,4 +561,4 @@ Release 1.2 is a functional ECO on the release 1.1 database. The outline, pins, 
      - +43.9, +37.2, now 458.8 and 451.2
      - +17.8, +18.6
 
-The margins that shrink are setup at ``rst_n`` and at the chip's sinks of ``meta_out_tlast`` and ``meta_out_tuser``. Why those two outputs arrive later was not traced in route-7. The hold arcs of ``rst_n`` and ``meta_out_tready`` fell, which gives the chip hold margin. A chip built on 1.1 must replace the models, the abstract and the hand-off SDCs with those of 1.2 and time its ports again. The 1.2 views read in the check harness with every interface within its budget, in both modes at both corners (``make eco1-checks``, route-7).
+The margins that shrink are setup at ``rst_n`` and at the chip's sinks of ``meta_out_tlast`` and ``meta_out_tuser``. Those two outputs arrive later because the patch reuses the nets between their flops and their port buffers, each driven by an INVx1, and its gate stands 38 um west of the flops: the inverter in front of ``meta_out_tlast`` drives 9.9 fF instead of 1.2 fF (run record route-8). The hold arcs of ``rst_n`` and ``meta_out_tready`` fell, which gives the chip hold margin. A chip built on 1.1 must replace the models, the abstract and the hand-off SDCs with those of 1.2 and time its ports again. The 1.2 views read in the check harness with every interface within its budget, in both modes at both corners (``make eco1-checks``, route-7 and route-8).

@@ -107,3 +107,13 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - 0
      - 61,188
      - 7,957
+   * - :doc:`route-8 <route-8>`
+     - ``e7177ca`` with ``eco/eco1/rtl.patch``
+     - sign-off of ``hdrp`` and ``hdrp_eco1`` (PASS) from one ``make signoff`` on a clean checkout, release 1.2
+     - +22.2
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - 61,188
+     - 7,957

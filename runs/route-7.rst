@@ -197,9 +197,9 @@ The second run, with ``--record`` (``-j 14``, 18 min), wrote the ``hdrp_eco1`` r
    PASS  goals        12 of 12 items passed, 0 s
    SIGNOFF PASS hdrp_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-``make compare-models`` of the 1.2 views against 1.1's is in the integration notes, *Changes in release 1.2*. The largest change is the setup arc of ``rst_n``, +143.2 ps at SS, which is the new path across the die. ``meta_out_tlast`` and ``meta_out_tuser`` leave up to 66.3 and 43.9 ps later at SS, and their cause was not traced.
+``make compare-models`` of the 1.2 views against 1.1's is in the integration notes, *Changes in release 1.2*. The largest change is the setup arc of ``rst_n``, +143.2 ps at SS, which is the new path across the die. ``meta_out_tlast`` and ``meta_out_tuser`` leave up to 66.3 and 43.9 ps later at SS, and their cause was traced in route-8.
 
 Not run
 =======
 
-One ``make signoff`` on a clean checkout, which the release needs, has not run: route-7's 1.1 database came from ``make final handoff`` in a clean clone, and the ECO's stages and its sign-off runs from the working checkout. ``make eco1-checks`` passed on the ECO database: the four-state reset check with a one-edge pulse and with four edges, its self-test on 1.1's final netlist, the floorplan check on the final database, the patch check and its self-test, scan shift through all 16 chains, the Vt mix (106 SLVT, 0.2%), the clock figures (insertion delay 336.0 ps mean at SS, spread 71.8 ps) and the hand-off read of the 1.2 views in the check harness, in both modes at both corners.
+One ``make signoff`` on a clean checkout, which the release needs, did not run in this record; run route-8 made it, and repeated this run's ECO database byte for byte. Here, route-7's 1.1 database came from ``make final handoff`` in a clean clone, and the ECO's stages and its sign-off runs from the working checkout. ``make eco1-checks`` passed on the ECO database: the four-state reset check with a one-edge pulse and with four edges, its self-test on 1.1's final netlist, the floorplan check on the final database, the patch check and its self-test, scan shift through all 16 chains, the Vt mix (106 SLVT, 0.2%), the clock figures (insertion delay 336.0 ps mean at SS, spread 71.8 ps) and the hand-off read of the 1.2 views in the check harness, in both modes at both corners.

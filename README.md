@@ -2,9 +2,9 @@
 
 HDRP takes 10-bit PQ Y'CbCr 4:2:2 video (BT.2020, narrow range) at two pixels per clock on a 40-bit AXI4-Stream, maps it to 10-bit SDR 4:2:0 with per-frame luma and chroma curves, and sends each frame's parameters and statistics on a 32-bit metadata stream. It is one flat ASAP7 block at 1.125 GHz (888 ps) with four 256x128 SRAMs as the chroma line buffer, sized for one 8K60 program.
 
-**Release 1.2** makes the block safe for a reset pulse of one edge (*HDRP interface*, Reset). It is a functional ECO on release 1.1's final database: the RTL and bench changes are patches in `eco/eco1/` that make applies to a copy, the ECO's stages are in `eco/`, and its sign-off configuration is `signoff/hdrp_eco1.toml`, with `[frozen]` on 1.1's final database. Run route-7 gave SIGNOFF PASS on `hdrp_eco1` (29 checks) with `--record`, on the ECO database built from 1.1's rebuilt final database, and `runs/signoff.csv` holds that run's `hdrp_eco1` figures. That run was made in a working checkout, stage by stage, and not by one `make signoff` on a clean checkout, so release 1.2 is not yet signed off as a release (run record route-7). Release 1.1 below stays the signed-off block, and `make` still builds it unchanged.
+**Release 1.2** makes the block safe for a reset pulse of one edge (*HDRP interface*, Reset). It is a functional ECO on release 1.1's final database: the RTL and bench changes are patches in `eco/eco1/` that make applies to a copy, the ECO's stages are in `eco/`, and its sign-off configuration is `signoff/hdrp_eco1.toml`, with `[frozen]` on 1.1's final database. Release 1.2 is commit `df48dfc`, signed off by run route-8: one `make signoff` on a clean checkout with an empty `build/` rebuilt 1.1, made the ECO, and gave SIGNOFF PASS on `hdrp` (27 checks) and on `hdrp_eco1` (28 checks, and `lock` passed in the working checkout at the same commit), with every own check passing on both databases. The ECO database is byte-identical to that of route-7, the first run, and `runs/signoff.csv` as that run wrote it is the committed file. Later commits change documents and run records only. `make` builds both releases; release 1.1's database stays the ECO's start and is rebuilt unchanged.
 
-| figure | 1.1 (route-6) | 1.2 (route-7) |
+| figure | 1.1 (route-6) | 1.2 (route-8) |
 |---|---|---|
 | reset pulse | at least three edges | one edge or more |
 | setup at SS, func | +20.6 ps | +22.2 ps |
@@ -19,7 +19,7 @@ HDRP takes 10-bit PQ Y'CbCr 4:2:2 video (BT.2020, narrow range) at two pixels pe
 | static IR drop, worst rail | 0.99% | 0.99% |
 | mutants caught, all / control (seed 1) | 93.3% / 95% | 93.3% / 95% |
 
-The 1.2 figures are those of the sign-off command's run on the ECO database, and the insertion delays from its final report.
+The 1.2 figures are those of the sign-off command's run on the ECO database in route-8, and the insertion delays from its final report. Route-7 gave the same.
 
 **Release 1.1** is flow commit `dbc2322` (RTL `e7177ca`, unchanged since 1.0), signed off by run route-6: SIGNOFF PASS, 27 checks, from one `make signoff` on a clean checkout with an empty `build/`, every own check passing. Later commits change documents and run records, and add two readings that no stage uses (`make extracted-clock`, `make slew-gap`). It cuts the hold buffers from 8,982 to 1,961 by ordering the scan chains by clock leaf, delaying the early clock gates, running a second hold round after each legalization and lowering the hold margin from 20 to 16 ps (run record route-5). Global route now repairs slew with a 25% margin, because the estimate read up to 30% under extraction on long high-fanout nets (run record route-6).
 
@@ -48,39 +48,39 @@ The 1.2 figures are those of the sign-off command's run on the ECO database, and
 
 Slack is that of the sign-off command, and the hold before ECO repair is from the ECO's session (functional constraints, `scan_en` free). A chip built against 1.0 sees the clock at the registers 2.0 ps later at SS and 1.2 ps later at FF, and some port arcs moved by up to 52 ps (integration notes, *Changes in release 1.1*).
 
-<img src="doc/img/layout.png" width="600" alt="final layout of route-7">
+<img src="doc/img/layout.png" width="600" alt="final layout of release 1.2">
 
-Final layout of run route-7, the release 1.2 ECO database (downscaled from its `reports/final.png`). Pixels enter on the west edge and SDR leaves on the east edge. The histogram region (north-west) and the curve file (above the SRAM row) are the two register-file regions, the four SRAMs stand in a row on the south edge, and the process-monitor keep-out is the hatched square in the south-west corner. Cells are coloured by unit, and grey cells are buffers, the clock tree and the top's own registers.
+Final layout of the release 1.2 ECO database (downscaled from `reports/final.png` of route-7, which route-8 made byte for byte again). Pixels enter on the west edge and SDR leaves on the east edge. The histogram region (north-west) and the curve file (above the SRAM row) are the two register-file regions, the four SRAMs stand in a row on the south edge, and the process-monitor keep-out is the hatched square in the south-west corner. Cells are coloured by unit, and grey cells are buffers, the clock tree and the top's own registers.
 
 **RTL freeze** was declared at commit `4854143`. From there on, an RTL change needs a reason from a report, a review or a failing test, given in its commit message. One change has been made since: `meta_out_tuser` (commit `e7177ca`), from case 17 of the design review.
 
 ## Targets
 
-Slack is after extraction, with 5% OCV derates and the specification's uncertainty. Every figure is from the sign-off run of route-6 (release 1.1) unless the source says otherwise.
+Slack is after extraction, with 5% OCV derates and the specification's uncertainty. The figures are release 1.2's, from run route-8, where the source says so; the rest are release 1.1's from route-6, which the ECO leaves as they were (outline, pins, keep-out, regions and clock tree are held by the sign-off command's frozen check).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| setup, SS 0.63 V 100 C, mode func | 888 ps | +20.6 ps | route-6 |
-| hold, fast corner | met | +8.7 ps (FF, func and shift), +17.3 ps (SS) | route-6 |
-| scan shift, 100 MHz | met | setup +6.5 ns, hold +8.7 ps | route-6 |
-| throughput | 2.0 pixels per cycle | 2.0 | bench `workload`, route-6 |
-| parameter load | at most 4,000 cycles | 600 (N = 17) | bench `workload`, route-6 |
-| luma latency | at most 8 cycles | 7 | bench `workload`, route-6 |
-| chroma latency | at most 12 cycles | 7 | bench `workload`, route-6 |
-| placed cells | about 50,000 | 61,179 (N = 17; 58,743 at synthesis) | route-6 |
-| Vt mix | SLVT at most 32% of cells | 0.2% (102 cells), the rest LVT | route-6, `make check-vt` |
-| outline | 1.3:1, fixed at freeze, die at most 26,831 um2 | 186.786 x 143.640 um (26,830 um2), 53.8% utilization after repair | route-6 |
-| clock tree | clock-pin slew at TT at most 60 ps | 41.0 ps; latency 336 ps (SS) and 206 ps (FF), skew 72 ps (SS) | route-6 |
-| port register skew | at most 5% of the period | 39.5 ps at SS, limit 44.4 | route-6 |
-| keep-out | south-west square, one fifth of the height | no cells, rows or M1-M3 shapes, routed wires included | route-6, `scripts/check_floorplan.py` on the final database |
+| setup, SS 0.63 V 100 C, mode func | 888 ps | +22.2 ps | route-8 |
+| hold, fast corner | met | +8.7 ps (FF, func and shift), +17.2 ps (SS) | route-8 |
+| scan shift, 100 MHz | met | setup +6.5 ns, hold +8.7 ps | route-8 |
+| throughput | 2.0 pixels per cycle | 2.0 | bench `workload`, route-8 |
+| parameter load | at most 4,000 cycles | 600 (N = 17) | bench `workload`, route-8 |
+| luma latency | at most 8 cycles | 7 | bench `workload`, route-8 |
+| chroma latency | at most 12 cycles | 7 | bench `workload`, route-8 |
+| placed cells | about 50,000 | 61,188 (N = 17; 58,721 at synthesis of the patched RTL) | route-8 |
+| Vt mix | SLVT at most 32% of cells | 0.2% (106 cells), the rest LVT | route-8, `make eco1-checks` |
+| outline | 1.3:1, fixed at freeze, die at most 26,831 um2 | 186.786 x 143.640 um (26,830 um2), 53.8% utilization after repair | route-8 |
+| clock tree | clock-pin slew at TT at most 60 ps | 41.0 ps; latency 336 ps (SS) and 206 ps (FF), skew 72 ps (SS) | route-8 |
+| port register skew | at most 5% of the period | 39.5 ps at SS, limit 44.4 | route-8 |
+| keep-out | south-west square, one fifth of the height | no cells, rows or M1-M3 shapes, routed wires included | route-8, `scripts/check_floorplan.py --placed` on the ECO's final database |
 | register-file regions | each at most a fifth of the core | curve file 2.5%, histogram 9.8% | route-6, `make check-floorplan` |
 | pin edges | pixel west, SDR east, metadata north | as specified | route-6, `make check-floorplan` |
-| routing layers | M1 to M7 | nothing above M7, 0 router violations | route-6 |
-| static IR drop | at most 3% per rail | 0.97% (VDD), 0.99% (VSS) | route-6 |
-| power, workload at TT | | 42.2 mW, of which 28.6 mW in the SRAMs | route-6 |
-| DRC and LVS | clean | 0 violations; LVS passed | route-6 |
-| coverage and mutants | 90% lines and branches; mutant bars | 100% lines and branches; 93.3% of all mutants, 95% of control | route-6 |
-| SIGNOFF PASS | | PASS | route-6 |
+| routing layers | M1 to M7 | nothing above M7, 0 router violations | route-8 |
+| static IR drop | at most 3% per rail | 0.97% (VDD), 0.99% (VSS) | route-8 |
+| power, workload at TT | | 42.2 mW; 28.6 mW in the SRAMs in 1.1 | route-8; route-6 for the SRAMs |
+| DRC and LVS | clean | 0 violations; LVS passed | route-8 |
+| coverage and mutants | 90% lines and branches; mutant bars | 100% lines and branches; 93.3% of all mutants, 95% of control (patched RTL and bench) | route-8 |
+| SIGNOFF PASS | | PASS on `hdrp_eco1` and on `hdrp` | route-8 |
 
 The SRAM has a single typical timing and power view, so slack on paths through it and the SRAM's power are estimates.
 
@@ -89,15 +89,18 @@ The SRAM has a single typical timing and power view, so slack on paths through i
 Nothing is open in `signoff/pending`. These are known and left as they are:
 
 * Seven mutants survive across the two draws (seeds 1 and 2). Each changes nothing at the ports at N = 17, for the reasons given in `tb/README.md`. Three survivors of earlier runs are now caught.
-* Release 1.1 needs a reset of at least three edges (*HDRP interface*, Reset in release 1.1). After a pulse of one edge, a pixel beat offered in the first cycle after reset is taken and lost, and a metadata word of the abandoned packet can be sent. Release 1.2 mends this. Its sign-off run on the ECO database passed, but one `make signoff` on a clean checkout, which rebuilds 1.1, makes the ECO and runs both sign-off runs and the own checks, has not yet run.
+* A chip built on release 1.1 still needs a reset of at least three edges (*HDRP interface*, Reset in release 1.1). Release 1.2 takes a pulse of one edge, and `rst_n` now has a setup arc across the die that the chip's reset controller must meet (integration notes, *Changes in release 1.2*).
+* The ECO route's check session is large: in route-8, memory in use peaked at 47.3 GB of the machine's 48.3 GB during the first round's region check, with the router's session waiting beside it. Route-7's session saw one such check stopped for memory while other work ran. `make signoff` runs its parts one after the other for this reason; the check's memory was not reduced (run record route-8).
+* `meta_out_tlast` and `meta_out_tuser` leave up to 66.3 and 43.9 ps later at SS in 1.2, because the patch reuses the nets that their small port-side inverters drive, and its gate stands 38 um away. Both stay inside their budgets (run record route-8).
+* The ECO route's release of a net whose pin stops the router with DRT-1231 has never run, since no such stop came in route-7 or route-8.
 * Hold buffers: 1,961 in route-6, of which 632 serve SRAM inputs alone at the tree stage. The SRAM model's 50 ps of hold is a floor that the tree does not remove (709 BUFx2 by the cell's unloaded delay). The kit's delay cells stay barred. HB2xp67 would save about a quarter of the hold cells and routed cleanly in a trial, and is the first candidate for the next release (run record route-5).
 * Hold at FF is +8.7 ps, 0.7 ps over the release's +8 ps floor. The worst endpoint lost 9.1 ps from global route to extraction, against the 8 ps that the 16 ps margin allows for (run record route-6).
 * In the hand-off read of the views in a small top, the closest interface is hold at FF on the reset and scan inputs, 6.8 ps in `shift` and 9.7 ps in `func` (9.8 and 12.2 ps in 1.0), inside its budget (integration notes).
 * Gated clock branches: after extraction six gates are more than 20 ps late against the register tree at SS (band accumulator 14 at +50.1 ps, band accumulator 5 at +45.4 ps), against two at the tree stage, because the branches read later once routed than on placement wires. Band accumulator 5 holds two chain-end registers, which set port register skew at 39.5 ps (limit 44.4, 24.2 ps at the tree stage). Taking the late gates' clock from higher in the tree made their clock pins' slew at TT too high at global route (run record route-5).
-* The worst setup path at SS (+20.6 ps) runs through a placement buffer that drives 26 loads along a long M2 and M3 wire (run record route-6).
+* In 1.1 the worst setup path at SS (+20.6 ps) runs through a placement buffer that drives 26 loads along a long M2 and M3 wire (run record route-6). In 1.2 the sign-off command's worst is +22.2 ps, from `u_curve_file.g_reader[4].code_q[7]` to `u_dec_model.u_inv_luma_interp0.lo_q[7]`; why 1.1's worst path gained 1.6 ps in the ECO was not traced.
 * Global route repairs slew with a 25% margin, set from route-5's estimate-to-extraction ratio of up to 1.30. A full detailed route after the ECO routed clean once (the control run in the route-6 record) but left nine other pins 0.6 ps over the slew limit, so an ECO that needs new wires is still no cheap repair.
 * The DRC deck ran on the windows that the sign-off command samples.
-* The `rtl` check proved 23,177 of its 23,413 compare points between the RTL and the final netlist in route-6. The other 236 rest on 20,000 random cycles.
+* The `rtl` check proved 23,177 of its 23,413 compare points between the RTL and the final netlist in route-6, and 23,176 between the patched RTL and the ECO's final netlist in route-8 (7,372 of 7,609 registers' next states). The others rest on 64 random runs of 20,000 cycles.
 
 ## Using it
 
@@ -125,7 +128,7 @@ Other targets:
 | `make eco1-final`, `make eco1-handoff`, `make eco1-checks` | final reports and GDS, hand-off views and own checks of the ECO database, in `build/hdrp_eco1/` |
 | `make eco1-patch-check`, `make eco1-patch-selftest` | the patch proved against the patched synthesis, and the proof's planted faults |
 | `make eco1-cases`, `make eco1-bench-on-1.1` | the `reset_pulse` case from the patched generator, and the patched bench seen to fail on the 1.1 RTL |
-| `make signoff` | everything above, then the sign-off command and the own checks on both releases (hours) |
+| `make signoff` | everything above, then the sign-off command and the own checks on both releases, one part after the other (3 h 4 min in route-8, which needs the machine to itself) |
 | `make own-checks` | scan shift through every chain, four-state reset simulation (Icarus), Vt mix, clock figures, the ECO guards on planted faults, the hand-off views read together in a small top, and a self-test of each on broken inputs |
 | `make power-sources` | regenerates the sign-off feed points from the grid |
 
