@@ -29,9 +29,10 @@ power-sources: build/hdrp/2_floorplan.odb
 
 # FULL SIGN-OFF
 # Rebuilds every stage that changed, then runs the sign-off command and the project's own checks on
-# release 1.1 and on the release 1.2 ECO made from its database. The parts run one after the other: the
-# ECO route's own check session took about 24 GB beside the router's, and was stopped once for memory
-# when other work ran beside it. Both sign-off runs write runs/signoff.csv.
+# release 1.1 and on the release 1.2 ECO made from its database. The parts run one after the other: with
+# the ECO route's first region check and the router's session beside it, memory in use reached 47.3 of
+# 48.3 GB in run route-8, and one such check was stopped for memory in route-7 while other work ran.
+# Both sign-off runs write runs/signoff.csv.
 SIGNOFF_CORES ?= 12
 
 .PHONY: signoff-1.1

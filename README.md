@@ -2,7 +2,7 @@
 
 HDRP takes 10-bit PQ Y'CbCr 4:2:2 video (BT.2020, narrow range) at two pixels per clock on a 40-bit AXI4-Stream, maps it to 10-bit SDR 4:2:0 with per-frame luma and chroma curves, and sends each frame's parameters and statistics on a 32-bit metadata stream. It is one flat ASAP7 block at 1.125 GHz (888 ps) with four 256x128 SRAMs as the chroma line buffer, sized for one 8K60 program.
 
-**Release 1.2** makes the block safe for a reset pulse of one edge (*HDRP interface*, Reset). It is a functional ECO on release 1.1's final database: the RTL and bench changes are patches in `eco/eco1/` that make applies to a copy, the ECO's stages are in `eco/`, and its sign-off configuration is `signoff/hdrp_eco1.toml`, with `[frozen]` on 1.1's final database. Release 1.2 is commit `df48dfc`, signed off by run route-8: one `make signoff` on a clean checkout with an empty `build/` rebuilt 1.1, made the ECO, and gave SIGNOFF PASS on `hdrp` (27 checks) and on `hdrp_eco1` (28 checks, and `lock` passed in the working checkout at the same commit), with every own check passing on both databases. The ECO database is byte-identical to that of route-7, the first run, and `runs/signoff.csv` as that run wrote it is the committed file. Later commits change documents and run records only. `make` builds both releases; release 1.1's database stays the ECO's start and is rebuilt unchanged.
+**Release 1.2** makes the block safe for a reset pulse of one edge (*HDRP interface*, Reset). It is a functional ECO on release 1.1's final database: the RTL and bench changes are patches in `eco/eco1/` that make applies to a copy, the ECO's stages are in `eco/`, and its sign-off configuration is `signoff/hdrp_eco1.toml`, with `[frozen]` on 1.1's final database. Release 1.2 is commit `df48dfc`, signed off by run route-8: one `make signoff` on a clean checkout with an empty `build/` rebuilt 1.1, made the ECO, and gave SIGNOFF PASS on `hdrp` (27 checks) and on `hdrp_eco1` (28 checks, and `lock` passed in the working checkout at the same commit), with every own check passing on both databases. The ECO database is byte-identical to that of route-7, the first run, and `runs/signoff.csv` as that run wrote it is the committed file. Later commits change documents, run records and one comment in the Makefile. `make` builds both releases; release 1.1's database stays the ECO's start and is rebuilt unchanged.
 
 | figure | 1.1 (route-6) | 1.2 (route-8) |
 |---|---|---|
