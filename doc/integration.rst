@@ -561,4 +561,4 @@ Release 1.2 is a functional ECO on the release 1.1 database. The outline, pins, 
      - +43.9, +37.2, now 458.8 and 451.2
      - +17.8, +18.6
 
-The margins that shrink are setup at ``rst_n`` and at the chip's sinks of ``meta_out_tlast`` and ``meta_out_tuser``. Those two outputs arrive later because the patch reuses the nets between their flops and their port buffers, each driven by an INVx1, and its gate stands 38 um west of the flops: the inverter in front of ``meta_out_tlast`` drives 9.9 fF instead of 1.2 fF (run record route-8). The hold arcs of ``rst_n`` and ``meta_out_tready`` fell, which gives the chip hold margin. A chip built on 1.1 must replace the models, the abstract and the hand-off SDCs with those of 1.2 and time its ports again. The 1.2 views read in the check harness with every interface within its budget, in both modes at both corners (``make eco1-checks``, route-7 and route-8).
+The margins that shrink are setup at ``rst_n`` and at the chip's sinks of ``meta_out_tlast`` and ``meta_out_tuser``. Those two outputs arrive later because the patch reuses the nets between their flops and their port buffers, each driven by an INVx1, as inputs of its own gates, which stand 34 and 38 um west of the port buffers: the inverter in front of ``meta_out_tlast`` drives 9.9 fF instead of 1.2 fF (run record route-8). The hold arcs of ``rst_n`` and ``meta_out_tready`` fell, which gives the chip hold margin. A chip built on 1.1 must replace the models, the abstract and the hand-off SDCs with those of 1.2 and time its ports again. The 1.2 views read in the check harness with every interface within its budget, in both modes at both corners (``make eco1-checks``, route-7 and route-8).

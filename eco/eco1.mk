@@ -202,3 +202,16 @@ $(ECO1_BUILD)/reports/eco_cells.png: $(ECO1_BUILD)/6_final.v $(ECO1_START).v eco
 	$(PYTHON) eco/new_cells.py $(ECO1_START).v $(ECO1_BUILD)/6_final.v $(ECO1_BUILD)/reports/new_cells.txt
 	QT_QPA_PLATFORM=offscreen NEW_CELLS=$(ECO1_BUILD)/reports/new_cells.txt IMAGE_DB=$(ECO1_BUILD)/6_final.odb \
 	  IMAGE_FILE=$(CURDIR)/$@ openroad -no_splash -exit eco/eco_image.tcl > $(ECO1_BUILD)/logs/eco_image.log 2>&1
+
+# READING: PATHS TO THE METADATA PORTS
+# Not a check. The worst path at SS to the metadata outputs whose clock-to-output the ECO changed, and the
+# loads on the net in front of each port buffer, on release 1.1's and the ECO's final databases.
+PORT_PATH_PORTS := meta_out_tlast meta_out_tuser meta_out_tvalid
+.PHONY: eco1-port-paths
+eco1-port-paths: $(HDRP_BUILD)/6_final.spef $(ECO1_BUILD)/6_final.spef
+	@for build in $(HDRP_BUILD) $(ECO1_BUILD); do \
+	  $(REPORT_ENV) CORNERS=slow INPUT_DB=$$build/6_final.odb SPEF_FILE=$$build/6_final.spef \
+	    PORTS="$(PORT_PATH_PORTS)" openroad -exit -no_splash -threads $(FLOW_THREADS) scripts/port_paths.tcl \
+	    > $$build/logs/port_paths.log 2>&1 || { tail -n 5 $$build/logs/port_paths.log; exit 1; }; \
+	  echo "$$build:"; grep -E "^port_paths" $$build/logs/port_paths.log || { echo "no reading in $$build"; exit 1; }; \
+	done

@@ -141,19 +141,32 @@ The first line is the reset check's self-test: the one-edge check must fail on 1
 Memory
 ======
 
-A sampler of ``free`` every 30 s ran beside the run. Memory in use peaked at 47.3 GB of 48.3 GB at 07:19, during the region check of the ECO route's first round. The router's session (about 12 GB) waits while the check runs in a session of its own, and the check of round 1 covers the widest region (499 violations read in it, most of them present in the start database too). Later rounds peaked under 30 GB, and the main route of 1.1 at 21 GB. Nothing was stopped for memory; the kernel's log holds only the OOM kill noted in route-7, a session earlier. The ECO route therefore needs the machine to itself, which is why ``make signoff`` now runs its parts one after the other. The check's memory was not reduced in this run, since any change to ``eco/route.tcl`` changes the ECO's stage inputs.
+A sampler of ``free`` every 30 s ran beside the run, by hand (its loop is now ``scripts/memory_sampler.sh``; ``make signoff`` does not start it). Memory in use peaked at 47.3 GB of 48.3 GB at 07:19, during the region check of the ECO route's first round. The router's session (about 12 GB) waits while the check runs in a session of its own, and the check of round 1 covers the widest region (499 violations read in it, most of them present in the start database too). Later rounds peaked under 30 GB, and the main route of 1.1 at 21 GB. Nothing was stopped for memory; the kernel's log holds only the OOM kill noted in route-7, a session earlier. The ECO route therefore needs the machine to itself, which is why ``make signoff`` now runs its parts one after the other. The check's memory was not reduced in this run, since any change to ``eco/route.tcl`` changes the ECO's stage inputs.
 
 Port outputs that leave later
 =============================
 
-Route-7 left untraced why ``meta_out_tlast`` and ``meta_out_tuser`` leave up to 66.3 and 43.9 ps later at SS. A read-only OpenSTA session on the two final databases of the route-7 session (this run's ECO database is byte-identical) traced it, outside the make targets:
+Route-7 left untraced why ``meta_out_tlast`` and ``meta_out_tuser`` leave up to 66.3 and 43.9 ps later at SS. ``make eco1-port-paths``, a reading added after this run (it is not a check and ``make signoff`` does not run it), reports at SS the worst path to each metadata output and the loads on the net in front of its port buffer. It was run on this run's two final databases, after the release run had ended:
 
 .. code-block:: text
 
-   1.1:  _057034_/Y (INVx1) fanout 2, 1.2 fF, slew 34.0 ps, 25.4 ps   -> output111 36.5 ps; arrival 510.0 ps
-   1.2:  _057034_/Y (INVx1) fanout 3, 9.9 fF, slew 133.4 ps, 80.4 ps  -> output111 49.4 ps; arrival 580.2 ps
+   build/hdrp:
+   port_paths meta_out_tlast: arrival 510.0 ps, slack 309.7 ps
+   port_paths meta_out_tlast: buffer output111, net net111 driven by _057034_/Y (INVx1_ASAP7_75t_L), 2 loads, slew 34.0 ps at the buffer
+   port_paths meta_out_tuser: arrival 471.6 ps, slack 348.2 ps
+   port_paths meta_out_tuser: buffer output112, net net112 driven by _057033_/Y (INVx1_ASAP7_75t_L), 1 loads, slew 18.6 ps at the buffer
+   build/hdrp_eco1:
+   port_paths meta_out_tlast: arrival 580.2 ps, slack 239.7 ps
+   port_paths meta_out_tlast: buffer output111, net net111 driven by _057034_/Y (INVx1_ASAP7_75t_L), 3 loads, slew 133.4 ps at the buffer
+   port_paths meta_out_tlast:   load eco1__107436_/B2 (AO32x2_ASAP7_75t_SL) at 93.852 136.890 um
+   port_paths meta_out_tlast:   load output111/A (BUFx2_ASAP7_75t_L) at 131.436 138.510 um
+   port_paths meta_out_tuser: arrival 518.2 ps, slack 301.8 ps
+   port_paths meta_out_tuser: buffer output112, net net112 driven by _057033_/Y (INVx1_ASAP7_75t_L), 2 loads, slew 100.2 ps at the buffer
+   port_paths meta_out_tuser:   load eco1__107446_/A2 (AO21x1_ASAP7_75t_SL) at 101.034 137.700 um
+   port_paths meta_out_tuser:   load output112/A (BUFx2_ASAP7_75t_L) at 134.892 139.590 um
+   port_paths meta_out_tvalid: arrival 489.1 ps, slack 330.8 ps
 
-The INVx1 between the ``meta_out_tlast`` flop and its port buffer drives the net ``net111``. The patch reuses that net as an input of its gate ``eco1__107436_`` (AO32x2), which stands at x = 93.9 um, 38 um west of the flop at x = 131.0 um, so the inverter now drives the long branch as well. ``meta_out_tuser`` is the same case: its INVx1 ``_057033_`` drives 7.8 fF instead of 0.5 fF (slew 100.2 ps). The patch tool picks the net that carries the function nearest its source, and does not weigh the load that it adds to a small driver; repair left both nets alone because neither broke a slew, capacitance or setup limit. Both arcs stay inside their budgets: in that session the slack at SS is +239.7 ps at ``meta_out_tlast`` and +301.8 ps at ``meta_out_tuser`` (+330.8 ps at ``meta_out_tvalid``; +309.7 and +348.2 ps at the first two in 1.1), and sign-off's ``output_setup`` passed at every corner.
+The path reports in the same logs give the inverters' loads: ``_057034_`` drives 9.9 fF in 1.2 against 1.2 fF in 1.1, and ``_057033_`` 7.8 fF against 0.5 fF. The INVx1 between each flop and its port buffer drives the net that the patch reuses as an input of its own gate, and those gates stand 38 um (``eco1__107436_``, AO32x2) and 34 um (``eco1__107446_``, AO21x1) west of the port buffers, so each inverter now drives a long branch as well. The patch tool picks the net that carries the function nearest its source, and does not weigh the load that it adds to a small driver. Repair left both nets alone because neither broke a slew, capacitance or setup limit. Both arcs stay inside their budgets, with +239.7 and +301.8 ps of slack at SS, and sign-off's ``output_setup`` passed at every corner. The reading stops with an error on a port that does not exist (``PORT_PATH_PORTS=no_such_port``: FLW-0060).
 
 Not run
 =======

@@ -2,7 +2,7 @@
 
 HDRP takes 10-bit PQ Y'CbCr 4:2:2 video (BT.2020, narrow range) at two pixels per clock on a 40-bit AXI4-Stream, maps it to 10-bit SDR 4:2:0 with per-frame luma and chroma curves, and sends each frame's parameters and statistics on a 32-bit metadata stream. It is one flat ASAP7 block at 1.125 GHz (888 ps) with four 256x128 SRAMs as the chroma line buffer, sized for one 8K60 program.
 
-**Release 1.2** makes the block safe for a reset pulse of one edge (*HDRP interface*, Reset). It is a functional ECO on release 1.1's final database: the RTL and bench changes are patches in `eco/eco1/` that make applies to a copy, the ECO's stages are in `eco/`, and its sign-off configuration is `signoff/hdrp_eco1.toml`, with `[frozen]` on 1.1's final database. Release 1.2 is commit `df48dfc`, signed off by run route-8: one `make signoff` on a clean checkout with an empty `build/` rebuilt 1.1, made the ECO, and gave SIGNOFF PASS on `hdrp` (27 checks) and on `hdrp_eco1` (28 checks, and `lock` passed in the working checkout at the same commit), with every own check passing on both databases. The ECO database is byte-identical to that of route-7, the first run, and `runs/signoff.csv` as that run wrote it is the committed file. Later commits change documents, run records and one comment in the Makefile. `make` builds both releases; release 1.1's database stays the ECO's start and is rebuilt unchanged.
+**Release 1.2** makes the block safe for a reset pulse of one edge (*HDRP interface*, Reset). It is a functional ECO on release 1.1's final database: the RTL and bench changes are patches in `eco/eco1/` that make applies to a copy, the ECO's stages are in `eco/`, and its sign-off configuration is `signoff/hdrp_eco1.toml`, with `[frozen]` on 1.1's final database. Release 1.2 is commit `df48dfc`, signed off by run route-8: one `make signoff` on a clean checkout with an empty `build/` rebuilt 1.1, made the ECO, and gave SIGNOFF PASS on `hdrp` (27 checks) and on `hdrp_eco1` (28 checks, and `lock` passed in the working checkout at the same commit), with every own check passing on both databases. The ECO database is byte-identical to that of route-7, the first run, and `runs/signoff.csv` as that run wrote it is the committed file. Later commits change documents, run records and one comment in the Makefile, and add a reading (`make eco1-port-paths`) and a memory sampler that no stage or check uses. `make` builds both releases; release 1.1's database stays the ECO's start and is rebuilt unchanged.
 
 | figure | 1.1 (route-6) | 1.2 (route-8) |
 |---|---|---|
@@ -91,7 +91,7 @@ Nothing is open in `signoff/pending`. These are known and left as they are:
 * Seven mutants survive across the two draws (seeds 1 and 2). Each changes nothing at the ports at N = 17, for the reasons given in `tb/README.md`. Three survivors of earlier runs are now caught.
 * A chip built on release 1.1 still needs a reset of at least three edges (*HDRP interface*, Reset in release 1.1). Release 1.2 takes a pulse of one edge, and `rst_n` now has a setup arc across the die that the chip's reset controller must meet (integration notes, *Changes in release 1.2*).
 * The ECO route's check session is large: in route-8, memory in use peaked at 47.3 GB of the machine's 48.3 GB during the first round's region check, with the router's session waiting beside it. Route-7's session saw one such check stopped for memory while other work ran. `make signoff` runs its parts one after the other for this reason; the check's memory was not reduced (run record route-8).
-* `meta_out_tlast` and `meta_out_tuser` leave up to 66.3 and 43.9 ps later at SS in 1.2, because the patch reuses the nets that their small port-side inverters drive, and its gate stands 38 um away. Both stay inside their budgets (run record route-8).
+* `meta_out_tlast` and `meta_out_tuser` leave up to 66.3 and 43.9 ps later at SS in 1.2, because the patch reuses the nets that their small port-side inverters drive, as inputs of its gates 34 and 38 um away (`make eco1-port-paths`). Both stay inside their budgets (run record route-8).
 * The ECO route's release of a net whose pin stops the router with DRT-1231 has never run, since no such stop came in route-7 or route-8.
 * Hold buffers: 1,961 in route-6, of which 632 serve SRAM inputs alone at the tree stage. The SRAM model's 50 ps of hold is a floor that the tree does not remove (709 BUFx2 by the cell's unloaded delay). The kit's delay cells stay barred. HB2xp67 would save about a quarter of the hold cells and routed cleanly in a trial, and is the first candidate for the next release (run record route-5).
 * Hold at FF is +8.7 ps, 0.7 ps over the release's +8 ps floor. The worst endpoint lost 9.1 ps from global route to extraction, against the 8 ps that the 16 ps margin allows for (run record route-6).
@@ -120,6 +120,7 @@ Other targets:
 | `make eco` | ECO on the routed database: SLVT swaps for setup, then slew, capacitance and hold repair where still needed. If a repair leaves nets without wires, the block is routed again from the ECO's global-route guides |
 | `make hold-causes`, `make hold-buffers` | hold endpoints and buffers of the tree stage by cause, and hold buffers counted by name at each stage |
 | `make compare-models BASELINE_VIEWS=dir` | every port arc of the hand-off Liberty models against an earlier release's |
+| `make eco1-port-paths` | a reading: the worst path at SS to the metadata outputs and the loads in front of their port buffers, on the 1.1 and ECO final databases |
 | `make extracted-clock`, `make slew-gap` | gate and port register skew on the final database, and slew near the limit at global route against extraction |
 | `make final` | fill, GDS, extraction and final timing at the slow, fast and typical corners |
 | `make handoff` | hand-off views in `build/hdrp/handoff/` (GDS, abstract LEF, netlists, SPEF, SDC by mode and corner, Liberty at SS and FF), each read back once |
