@@ -51,6 +51,7 @@ signoff:
 	$(MAKE) --no-print-directory eco1-checks
 	$(call signoff_run,hdrp_1250)
 	$(MAKE) --no-print-directory grade-checks
+	$(MAKE) --no-print-directory grade-compare-models
 
 signoff-builds: final handoff grade-route
 

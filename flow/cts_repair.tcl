@@ -10,8 +10,11 @@ estimate_parasitics -placement
 read_constraints
 
 # TIMING REPAIR
-# SLVT cells are released here, and repair swaps to them only on paths that miss.
-unset_dont_use $::env(SLVT_CELLS)
+# SLVT cells are released here, and repair swaps to them only on paths that miss, unless the make setting
+# SLVT_STAGES leaves this stage out.
+if {$::env(SLVT_CELLS) ne "none"} {
+  unset_dont_use $::env(SLVT_CELLS)
+}
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -verbose
 repair_timing -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) -verbose
 repair_endpoint_hold $::env(HOLD_MARGIN) $::env(HOLD_BUFFER) -placement

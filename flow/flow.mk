@@ -209,6 +209,12 @@ worst-paths: $(HDRP_BUILD)/$(PATHS_STAGE).odb
 FAST_LIBS     := $(call asap7_libs,LVT,FF) $(call asap7_libs,SLVT,FF) $(SRAM_LIB)
 TYP_LIBS      := $(call asap7_libs,LVT,TT) $(call asap7_libs,SLVT,TT) $(SRAM_LIB)
 SLVT_CELLS    := *_ASAP7_75t_SL
+# SLVT_STAGES names the repairs before the timing ECO that may use SLVT cells: cts (the tree stage's
+# repair) and grt (global route's). A stage left out keeps SLVT on its don't-use list, and its stage
+# environment gains SLVT_CELLS=none. The timing ECO's swaps always use SLVT. The default is release 1.1's,
+# and leaves its stage settings as they were.
+SLVT_STAGES   ?= cts grt
+slvt_held = $(if $(filter $(1),$(SLVT_STAGES)),, SLVT_CELLS=none)
 ROUTE_THREADS := 8
 SETUP_MARGIN  := 5
 CTS_HOLD_MARGIN := 16
@@ -243,7 +249,7 @@ CTS_REPAIR_ENV = $(CORNER_ENV) \
   HOLD_MARGIN=$(CTS_HOLD_MARGIN) \
   CTS_CLOCK_SLEW_TARGET=$(CTS_CLOCK_SLEW_TARGET) \
   INPUT_DB=$(HDRP_BUILD)/4_1_cts_tree.odb \
-  OUTPUT_DB=$(HDRP_BUILD)/4_cts.odb
+  OUTPUT_DB=$(HDRP_BUILD)/4_cts.odb$(call slvt_held,cts)
 
 .PHONY: cts cts-tree
 cts-tree: $(HDRP_BUILD)/4_1_cts_tree.odb
@@ -320,7 +326,7 @@ GRT_ENV = $(CORNER_ENV) \
   SLEW_MARGIN=$(SLEW_MARGIN) \
   CAP_MARGIN=$(CAP_MARGIN) \
   INPUT_DB=$(HDRP_BUILD)/4_cts.odb \
-  OUTPUT_DB=$(HDRP_BUILD)/5_1_grt.odb
+  OUTPUT_DB=$(HDRP_BUILD)/5_1_grt.odb$(call slvt_held,grt)
 
 .PHONY: grt
 grt: $(HDRP_BUILD)/5_1_grt.odb

@@ -3,7 +3,10 @@ set ::clock_tree_built 1
 source flow/load.tcl
 source flow/reports.tcl
 source flow/repair.tcl
-unset_dont_use $::env(SLVT_CELLS)
+# SLVT cells are released here unless the make setting SLVT_STAGES leaves this stage out.
+if {$::env(SLVT_CELLS) ne "none"} {
+  unset_dont_use $::env(SLVT_CELLS)
+}
 
 # LAYER ADJUSTMENTS
 # Lower layers carry the pin access and the M1 to M3 keep-out obstruction, so they get a larger share

@@ -121,6 +121,11 @@ grade-hold-causes: grade-src
 grade-compare-models: grade-handoff eco1-handoff
 	$(GRADE_MAKE) compare-models BASELINE_VIEWS=$(ECO1_BUILD)/handoff
 
+# Slew of the pins near the limit at global route against the extracted wires of the grade's first route.
+.PHONY: grade-slew-gap
+grade-slew-gap: grade-src
+	$(GRADE_MAKE) slew-gap
+
 # OWN CHECKS ON THE GRADE
 # The floorplan check holds the grade to release 1.1's die and core, with the utilization ceiling of the
 # plan in place of the 52% rule of the RTL freeze. The reset check runs on the grade's final netlist as on

@@ -145,7 +145,9 @@ foreach scene {slow fast} {
 }
 
 # REPAIR, AS THE FLOW DOES IT
-unset_dont_use $::env(SLVT_CELLS)
+if {$::env(SLVT_CELLS) ne "none"} {
+  unset_dont_use $::env(SLVT_CELLS)
+}
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 array set before {}
 foreach inst [$block getInsts] {
