@@ -307,6 +307,18 @@ slew-gap: $(HDRP_BUILD)/5_1_grt.odb $(HDRP_BUILD)/5_route.spef
 	  openroad -exit -no_splash -threads $(FLOW_THREADS) scripts/slew_near_limit.tcl)
 	@python3 scripts/slew_gap.py $(HDRP_BUILD)/reports/slew_estimate.txt $(HDRP_BUILD)/reports/slew_extracted.txt
 
+# HIGH-FANOUT NETS
+# A reading: signal nets with at least HIGH_FANOUT_FLOOR loads on the final database at SS, with their
+# driver, spread, driver slew and the worst slack through them.
+HIGH_FANOUT_FLOOR := 24
+.PHONY: high-fanout
+high-fanout: $(HDRP_BUILD)/6_final.spef
+	$(call logged,$(HDRP_BUILD)/logs/high_fanout.log,$(REPORT_ENV) CORNERS=slow SDC_FILE=constraints/func.sdc \
+	  FANOUT_FLOOR=$(HIGH_FANOUT_FLOOR) openroad -exit -no_splash -threads $(FLOW_THREADS) scripts/high_fanout.tcl)
+	@grep -E "^high_fanout" $(HDRP_BUILD)/logs/high_fanout.log > $(HDRP_BUILD)/reports/high_fanout.txt \
+	  || { echo "high-fanout: no reading"; exit 1; }
+	@head -n 1 $(HDRP_BUILD)/reports/high_fanout.txt; tail -n 1 $(HDRP_BUILD)/reports/high_fanout.txt
+
 # LAYER RC FITTED TO EXTRACTION
 # A reading, not a stage setting: per-layer resistance and capacitance fitted on a routed database against
 # its extracted parasitics, written as flow/layer_rc.tcl. A stage reads it only with LAYER_RC_TCL set.

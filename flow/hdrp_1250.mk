@@ -126,6 +126,10 @@ grade-compare-models: grade-handoff eco1-handoff
 grade-slew-gap: grade-src
 	$(GRADE_MAKE) slew-gap
 
+.PHONY: grade-high-fanout
+grade-high-fanout: grade-src
+	$(GRADE_MAKE) high-fanout
+
 # OWN CHECKS ON THE GRADE
 # The floorplan check holds the grade to release 1.1's die and core, with the utilization ceiling of the
 # plan in place of the 52% rule of the RTL freeze. The reset check runs on the grade's final netlist as on
