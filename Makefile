@@ -59,6 +59,19 @@ signoff-1.1: final handoff
 	$(call signoff_run,hdrp)
 	$(MAKE) --no-print-directory own-checks
 
+# SAME LAYOUT
+# A reading for a release run: BASELINE names the build folder of an earlier run's clone, and releases 1.1
+# and 1.2 are compared with their namesakes there (DEF, netlist and SPEF less its date line). The
+# self-test compares 1.1 with 1.2, which must differ.
+.PHONY: same-layout same-layout-selftest
+same-layout:
+	@test -n "$(BASELINE)" || { echo "same-layout: set BASELINE to an earlier run's build folder"; exit 1; }
+	sh scripts/same_layout.sh $(BASELINE)/hdrp build/hdrp build/same_layout/hdrp
+	sh scripts/same_layout.sh $(BASELINE)/hdrp_eco1 build/hdrp_eco1 build/same_layout/hdrp_eco1
+
+same-layout-selftest:
+	$(call expect_failure,same_layout,DEF DIFFERS,sh scripts/same_layout.sh build/hdrp build/hdrp_eco1 build/same_layout/selftest)
+
 signoff-record:
 	@test -f signoff/$(NAME).toml || { echo "signoff-record: no configuration signoff/$(NAME).toml"; exit 1; }
 	signoff run signoff/$(NAME).toml -j $(SIGNOFF_CORES) --record

@@ -297,6 +297,15 @@ extracted-clock: $(HDRP_BUILD)/6_final.spef
 	  grep -E "^final" $(HDRP_BUILD)/logs/extracted_clock_$$corner.log || { echo "no reading for $$corner"; exit 1; }; \
 	done
 
+# The first and last flop of each scan chain, with its clock branch and arrival on the final database at SS.
+.PHONY: chain-ends
+chain-ends: $(HDRP_BUILD)/6_final.spef
+	$(call logged,$(HDRP_BUILD)/logs/chain_ends.log,$(REPORT_ENV) CORNERS=slow SDC_FILE=constraints/func.sdc \
+	  openroad -exit -no_splash -threads $(FLOW_THREADS) scripts/chain_ends.tcl)
+	@grep -E "^chain_ends" $(HDRP_BUILD)/logs/chain_ends.log > $(HDRP_BUILD)/reports/chain_ends.txt \
+	  || { echo "chain-ends: no reading"; exit 1; }
+	@tail -n 1 $(HDRP_BUILD)/reports/chain_ends.txt
+
 SLEW_NEAR_ENV = $(CORNER_ENV) SDC_FILE=constraints/func.sdc
 slew-gap: $(HDRP_BUILD)/5_1_grt.odb $(HDRP_BUILD)/5_route.spef
 	$(call logged,$(HDRP_BUILD)/logs/slew_estimate.log,$(SLEW_NEAR_ENV) INPUT_DB=$(HDRP_BUILD)/5_1_grt.odb \

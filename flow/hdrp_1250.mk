@@ -126,9 +126,12 @@ grade-compare-models: grade-handoff eco1-handoff
 grade-slew-gap: grade-src
 	$(GRADE_MAKE) slew-gap
 
-.PHONY: grade-high-fanout
+.PHONY: grade-high-fanout grade-chain-ends
 grade-high-fanout: grade-src
 	$(GRADE_MAKE) high-fanout
+
+grade-chain-ends: grade-src
+	$(GRADE_MAKE) chain-ends
 
 # OWN CHECKS ON THE GRADE
 # The floorplan check holds the grade to release 1.1's die and core, with the utilization ceiling of the
