@@ -126,12 +126,15 @@ grade-compare-models: grade-handoff eco1-handoff
 grade-slew-gap: grade-src
 	$(GRADE_MAKE) slew-gap
 
-.PHONY: grade-high-fanout grade-chain-ends
+.PHONY: grade-high-fanout grade-chain-ends grade-extracted-clock
 grade-high-fanout: grade-src
 	$(GRADE_MAKE) high-fanout
 
 grade-chain-ends: grade-src
 	$(GRADE_MAKE) chain-ends
+
+grade-extracted-clock: grade-src
+	$(GRADE_MAKE) extracted-clock
 
 # OWN CHECKS ON THE GRADE
 # The floorplan check holds the grade to release 1.1's die and core, with the utilization ceiling of the
