@@ -224,29 +224,29 @@ The plan for release 1.3, a 1.25 GHz grade of release 1.2 in 1.1's outline and p
      - The floorplan check's 52% ± 1% rule would fail the grade's larger netlist in the fixed outline.
      - serious
      - The grade's floorplan check holds the die and core to release 1.1's floorplan exactly and the final database to a utilization ceiling of 58% in place of the 52% rule. ``[frozen]`` keeps ports, pins, pin order and outline against release 1.2's final database.
-     - ``make grade-checks`` in route-9 (floorplan check passed, and failed on both planted faults); sign-off ``frozen`` of ``hdrp_1250`` in route-9
+     - ``make grade-checks`` in route-9 and route-10 (floorplan check passed, and failed on both planted faults); sign-off ``frozen`` of ``hdrp_1250`` in route-9 and route-10
    * - 31
      - The +8 ps hold goal would be checked after an ECO that repairs hold only under 5 ps and then swaps cells to SLVT.
      - serious
      - The grade's timing ECO repairs hold to 12 ps, then the ECO's route is extracted, one hold round takes every endpoint under 8 ps, and a second route follows.
-     - route-9 record (after extraction no endpoint under 8 ps, 0 buffers); sign-off hold in route-9 (+10.3 ps at FF, +19.3 ps at SS)
+     - route-9 record (after extraction no endpoint under 8 ps, 0 buffers); sign-off hold in route-9 and route-10 (+10.3 ps at FF, +19.3 ps at SS)
    * - 32
      - The port budgets inside the block were overstated. The port paths and ``rst_n`` lose the whole 88 ps.
      - serious
      - The plan's budgets count from the grade's tree at placement, with the spread of 52 ps, the 46 ps driver, uncertainty and setup taken off, and the trial's path table includes the ports.
-     - the trial's table of the 200 worst endpoints (``make grade-worst-paths``); sign-off ``slack`` at 800 ps in route-9
+     - the trial's table of the 200 worst endpoints (``make grade-worst-paths``); sign-off ``slack`` at 800 ps in route-9 and route-10
    * - 33
      - The bench would run at 888 ps, so power and IR drop would rest on activity about 11% too low.
      - minor
      - The grade has its own design file, written by make with ``period_ns`` and ``target_ns`` at 0.800.
-     - ``design`` of ``hdrp_1250`` in CI; power (45.3 mW) and IR drop (1.01%) at 1.25 GHz in route-9's sign-off
+     - ``design`` of ``hdrp_1250`` in CI; power (45.3 mW) and IR drop (1.01%) at 1.25 GHz in the sign-off of route-9 and route-10
    * - 34
      - The ECO route's memory fix came after the step that needs it.
      - minor
      - The fix and its measured peak come before the grade's first ECO route.
-     - route-9 record (36.3 GB on 1.2's ECO route and 38.5 GB on the grade's, against 47.3 GB)
+     - route-9 record (36.3 GB on 1.2's ECO route and 38.5 GB on the grade's, against 47.3 GB); route-10 record (the release run peaked at 41.6 GB of machine memory with the two detailed routes side by side, and at 39.3 GB during the grade's ECO route alone)
    * - 35
      - The flow uses SLVT before ``repair_timing``, so "SLVT last" was not what it does.
      - minor
      - The plan states that SLVT is allowed from the tree stage's repair on, and the run record counts SLVT by stage.
-     - SLVT by stage in the route-9 record; the Vt check in route-9 (2.1%)
+     - SLVT by stage in the route-9 record and the ``SLVT_STAGES`` setting (route-10 record); the Vt check in route-9 and route-10 (2.1%)

@@ -563,16 +563,16 @@ Release 1.2 is a functional ECO on the release 1.1 database. The outline, pins, 
 
 The margins that shrink are setup at ``rst_n`` and at the chip's sinks of ``meta_out_tlast`` and ``meta_out_tuser``. Those two outputs arrive later because the patch reuses the nets between their flops and their port buffers, each driven by an INVx1, as inputs of its own gates, which stand 34 and 38 um west of the port buffers: the inverter in front of ``meta_out_tlast`` drives 9.9 fF instead of 1.2 fF (run record route-8). The hold arcs of ``rst_n`` and ``meta_out_tready`` fell, which gives the chip hold margin. A chip built on 1.1 must replace the models, the abstract and the hand-off SDCs with those of 1.2 and time its ports again. The 1.2 views read in the check harness with every interface within its budget, in both modes at both corners (``make eco1-checks``, route-7 and route-8).
 
-The 1.25 GHz grade (release 1.3, in progress)
-=============================================
+The 1.25 GHz grade (release 1.3)
+================================
 
-The grade is release 1.2's logic implemented afresh for an 800 ps clock. It takes 1.2's slot: the die, core, keep-out, pins and pin order are 1.1's, and the sign-off command's frozen check holds ports, pins, pin order and outline to 1.2's final database. A chip that runs the block at 1.125 GHz keeps 1.2's views. A chip that runs it at 1.25 GHz uses the grade's views, with the same outside delays on every port (445, 355 and 400 ps), and its reset rule is 1.2's. The figures below are from run route-9, which passed sign-off in the working checkout. The grade is not released until one ``make signoff`` on a clean checkout passes, and its views must be taken from that run.
+The grade is release 1.2's logic implemented afresh for an 800 ps clock. It takes 1.2's slot: the die, core, keep-out, pins and pin order are 1.1's, and the sign-off command's frozen check holds ports, pins, pin order and outline to 1.2's final database. A chip that runs the block at 1.125 GHz keeps 1.2's views. A chip that runs it at 1.25 GHz uses the grade's views, with the same outside delays on every port (445, 355 and 400 ps), and its reset rule is 1.2's. The figures below are from run route-10, the release run, whose ``make signoff`` on a clean checkout rebuilt the grade and signed it off. Its final netlist, DEF, SPEF and GDS equal those of route-9, the grade's first full pass, and the chip takes its views from ``make grade-handoff`` at release 1.3's commit, in ``build/hdrp_1250/handoff/``.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - grade (route-9)
+     - grade (route-10)
    * - setup and hold at SS, FF after extraction
      - +12.2 ps setup at SS, +10.3 ps hold at FF
    * - mean clock arrival at SS / FF
@@ -584,7 +584,7 @@ The grade is release 1.2's logic implemented afresh for an 800 ps clock. It take
    * - cells, SLVT
      - 62,256, of which 1,331 SLVT (2.1%)
 
-``scripts/compare_models.py`` compared the grade's Liberty views with 1.2's (route-8) at SS and FF: the same 161 pins and 642 arcs. The arcs that moved most at SS, at the first point of each table:
+``make grade-compare-models``, the last step of route-10's ``make signoff``, compared the grade's Liberty views with 1.2's views of the same run at SS and FF: the same 161 pins and 642 arcs, with the largest change +116.0 ps at SS and +78.2 ps at FF, both on ``scan_out[2]``'s clock to output. Its views equal those of route-9 byte for byte, and 1.2's equal route-8's less their dates. The arcs that moved most at SS, at the first point of each table:
 
 .. list-table::
    :header-rows: 1

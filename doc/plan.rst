@@ -742,7 +742,7 @@ Targets and margins
 
 SLVT is allowed from the tree stage's repair on, as in release 1.1. The make setting ``SLVT_STAGES`` names the repairs before the timing ECO that may use it: ``cts`` (the tree stage's repair) and ``grt`` (global route's). A stage left out keeps SLVT on its don't-use list. The default, both stages, is release 1.1's and the grade's, and the timing ECO's swaps always use SLVT. In route-9 the tree stage left 194 SLVT cells, global route added 1,055, and the two ECO passes 65 and 17. Each thousand SLVT cells of the tree stage's mix add 8.2 uW of leakage at TT over their LVT twins (``scripts/slvt_leakage.py`` on the trial's 194 cells), so even the 32% ceiling of about 19,000 cells would add about 0.16 mW to release 1.2's 0.59 mW. The ceiling on SLVT is the project's 32% of cells, not leakage.
 
-Global route repairs slew with a margin of 25%, set at route-6 from the extracted slew of long high-fanout nets, which read up to 1.30 times the estimate. On the grade's own route-9 databases (``make grade-slew-gap``), 9 pins came within 85% of the 320 ps limit once extracted, 7 of them also near it in the estimate, and the extracted slew read 1.193 times the estimate on average and 1.253 at worst (``_079510_/A2``, 230.9 to 289.3 ps). The margin stays at 25%. The worst signal net with 24 loads or more carries +18.4 ps at SS on route-9's final database, against the block's +12.2 ps (``make grade-high-fanout``), so splitting such nets by location would not reach the paths that bind at the end, and the grade does not split them.
+Global route repairs slew with a margin of 25%, set at route-6 from the extracted slew of long high-fanout nets, which read up to 1.30 times the estimate. On the grade's own databases (``make grade-slew-gap``, route-9, and route-10 again), 9 pins came within 85% of the 320 ps limit once extracted, 7 of them also near it in the estimate, and the extracted slew read 1.193 times the estimate on average and 1.253 at worst (``_079510_/A2``, 230.9 to 289.3 ps). The margin stays at 25%. The worst signal net with 24 loads or more carries +18.4 ps at SS on the final database (route-9 and route-10), against the block's +12.2 ps (``make grade-high-fanout``), so splitting such nets by location would not reach the paths that bind at the end, and the grade does not split them.
 
 The grade's cells grow into release 1.1's core. At 54.3% after the global-route repair (route-9) no layer overflowed, and M2, the busiest, used 40.8% of its tracks after the layer adjustments. Routing demand grows about in step with cell area, so routing is not what bounds the grade. The placer's target density of 60% is. The ceiling is 58%, which keeps two points for legalization around the fences, and the grade's floorplan check holds the final database to it.
 

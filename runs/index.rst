@@ -127,3 +127,13 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - 0
      - 62,256
      - 8,065
+   * - :doc:`route-10 <route-10>`
+     - ``e7177ca`` with ``eco/eco1/rtl.patch``
+     - sign-off of ``hdrp``, ``hdrp_eco1`` and ``hdrp_1250`` (PASS) from one ``make signoff`` on a clean checkout, release 1.3; figures of the grade
+     - +12.2
+     - 0
+     - +10.3 (FF)
+     - 0
+     - 0
+     - 62,256
+     - 8,065

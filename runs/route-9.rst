@@ -2,7 +2,7 @@
 route-9: first full pass of the 1.25 GHz grade
 =====================================================
 
-The first routed database of release 1.3, the 1.25 GHz grade of release 1.2 (plan, *The 1.25 GHz grade*). The RTL and bench are release 1.2's patched sources (N = 17), and the flow is commit ``dfe95ac`` with the changes that the next commit lands: the ECO route's separate sessions (also used by release 1.2's ECO from that commit on), the grade's clock-pin slew target at global route, and a second pass of the timing ECO on the extracted wires. The run was made stage by stage in the working checkout, with ``make grade-*`` targets, beside two readings on release 1.1's databases. The sign-off command ran once on the final database with ``-j 12 --record`` and passed, so ``runs/signoff.csv`` now holds the grade's rows. This is not yet the release run: ``make signoff`` has not run on a clean checkout.
+The first routed database of release 1.3, the 1.25 GHz grade of release 1.2 (plan, *The 1.25 GHz grade*). The RTL and bench are release 1.2's patched sources (N = 17), and the flow is commit ``dfe95ac`` with the changes that the next commit lands: the ECO route's separate sessions (also used by release 1.2's ECO from that commit on), the grade's clock-pin slew target at global route, and a second pass of the timing ECO on the extracted wires. The run was made stage by stage in the working checkout, with ``make grade-*`` targets, beside two readings on release 1.1's databases. The sign-off command ran once on the final database with ``-j 12 --record`` and passed, so ``runs/signoff.csv`` now holds the grade's rows. This is not yet the release run: ``make signoff`` has not run on a clean checkout. Route-10, the release run, rebuilt the grade from a clean checkout with the same final netlist, DEF, SPEF and GDS, and took the readings that this record lists as not run.
 
 .. code-block:: text
 

@@ -2,9 +2,27 @@
 
 HDRP takes 10-bit PQ Y'CbCr 4:2:2 video (BT.2020, narrow range) at two pixels per clock on a 40-bit AXI4-Stream, maps it to 10-bit SDR 4:2:0 with per-frame luma and chroma curves, and sends each frame's parameters and statistics on a 32-bit metadata stream. It is one flat ASAP7 block at 1.125 GHz (888 ps) with four 256x128 SRAMs as the chroma line buffer, sized for one 8K60 program.
 
-**Release 1.3**, a 1.25 GHz (800 ps) grade of release 1.2 in 1.1's outline and pins, is in progress. It builds 1.2's patched sources afresh with `flow/hdrp_1250.mk` in `build/hdrp_1250`, and its sign-off configuration is `signoff/hdrp_1250.toml`, with `[frozen]` ports, pins, pin order and outline on 1.2's final database. Its first full pass, run route-9, gave SIGNOFF PASS with 29 checks in the working checkout: setup +12.2 ps at SS, hold +10.3 ps at FF, port register skew 31.4 ps against 40.0, 62,256 cells at 54.3% of the core with 1,331 SLVT, and 45.3 mW at the workload. The grade is not released until one `make signoff` on a clean checkout passes on all three configurations (plan, *The 1.25 GHz grade*; run record route-9).
+**Release 1.3** is a 1.25 GHz (800 ps) grade of release 1.2 in 1.1's outline, pins and pin order. It builds 1.2's patched sources afresh with `flow/hdrp_1250.mk` in `build/hdrp_1250`, and its sign-off configuration is `signoff/hdrp_1250.toml`, with `[frozen]` ports, pins, pin order and outline on 1.2's final database. Release 1.3 is commit `05d574a`, signed off by run route-10: one `make signoff` on a clean checkout with an empty `build/` rebuilt release 1.1, the 1.2 ECO and the grade in 4 h 42 min and gave SIGNOFF PASS on `hdrp` (28 checks), `hdrp_eco1` (29 checks) and `hdrp_1250` (29 checks), with every own check passing on all three and `record` holding each to its committed figures. `lock`, not applicable in a clone, passed on all three in a work tree of the same commit. Releases 1.1 and 1.2 came out with route-8's final netlists, DEF, SPEF and GDS, and the grade with route-9's (`make same-layout`). A chip that runs the block at 1.125 GHz keeps 1.2's views, and one that runs it at 1.25 GHz takes the grade's (integration notes, *The 1.25 GHz grade*).
 
-**Release 1.2** makes the block safe for a reset pulse of one edge (*HDRP interface*, Reset). It is a functional ECO on release 1.1's final database: the RTL and bench changes are patches in `eco/eco1/` that make applies to a copy, the ECO's stages are in `eco/`, and its sign-off configuration is `signoff/hdrp_eco1.toml`, with `[frozen]` on 1.1's final database. Release 1.2 is commit `df48dfc`, signed off by run route-8: one `make signoff` on a clean checkout with an empty `build/` rebuilt 1.1, made the ECO, and gave SIGNOFF PASS on `hdrp` (27 checks) and on `hdrp_eco1` (28 checks, and `lock` passed in the working checkout at the same commit), with every own check passing on both databases. The ECO database is byte-identical to that of route-7, the first run, and `runs/signoff.csv` as that run wrote it is the committed file. Later commits change documents, run records and one comment in the Makefile, and add a reading (`make eco1-port-paths`) and a memory sampler that no stage or check uses. `make` builds both releases; release 1.1's database stays the ECO's start and is rebuilt unchanged.
+| figure | 1.2 at 888 ps (route-8) | 1.3 at 800 ps (route-10) |
+|---|---|---|
+| setup at SS, func | +22.2 ps | +12.2 ps (goal at least +10) |
+| hold at FF / SS, func and shift | +8.7 / +17.2 ps | +10.3 / +19.3 ps (goal at least +8) |
+| placed cells | 61,188 | 62,256 |
+| cell area, utilization of the core | 7,957 um2, 53.8% | 8,065 um2, 54.3% (ceiling 58%) |
+| SLVT cells | 106 (0.2%) | 1,331 (2.1%) |
+| hold buffers | 1,961 | 1,856 |
+| mean clock arrival at SS / FF | 336.0 / 205.8 ps | 329.8 / 203.0 ps |
+| port register skew at SS | 39.5 ps (limit 44.4) | 31.4 ps (limit 40.0) |
+| clock-pin slew at TT, registers | 41.0 ps | 41.3 ps |
+| power at the workload, TT | 42.2 mW | 45.3 mW |
+| leakage, TT | 0.59 mW | 0.61 mW |
+| static IR drop, worst rail | 0.99% | 1.01% |
+| mutants caught, all / control | 93.3% / 95% | 93.3% / 95% |
+
+The grade's figures are the sign-off command's in route-10, with the cells and SLVT from the flow's stage lines, the clock arrivals from `make grade-extracted-clock`, and the hold buffers counted by `scripts/hold_buffers.tcl` on route-9's database, which route-10 rebuilt unchanged. Route-9, the grade's first full pass, gave the same figures. Commits after `05d574a` change documents and run records, and add readings that no stage uses (`make same-layout`, `make high-fanout`, `make chain-ends` and their grade forms) and one that writes each corner's gate table under its own name (`make extracted-clock`).
+
+**Release 1.2** makes the block safe for a reset pulse of one edge (*HDRP interface*, Reset). It is a functional ECO on release 1.1's final database: the RTL and bench changes are patches in `eco/eco1/` that make applies to a copy, the ECO's stages are in `eco/`, and its sign-off configuration is `signoff/hdrp_eco1.toml`, with `[frozen]` on 1.1's final database. Release 1.2 is commit `df48dfc`, signed off by run route-8: one `make signoff` on a clean checkout with an empty `build/` rebuilt 1.1, made the ECO, and gave SIGNOFF PASS on `hdrp` (27 checks) and on `hdrp_eco1` (28 checks, and `lock` passed in the working checkout at the same commit), with every own check passing on both databases. The ECO database is byte-identical to that of route-7, the first run, and `runs/signoff.csv` as that run wrote it is the committed file. Later commits change documents, run records and one comment in the Makefile, and add a reading (`make eco1-port-paths`) and a memory sampler that no stage or check uses. `make` builds both releases, and `make grade` the 1.25 GHz grade; release 1.1's database stays the ECO's start and is rebuilt unchanged in design.
 
 | figure | 1.1 (route-6) | 1.2 (route-8) |
 |---|---|---|
@@ -50,15 +68,15 @@ The 1.2 figures are those of the sign-off command's run on the ECO database in r
 
 Slack is that of the sign-off command, and the hold before ECO repair is from the ECO's session (functional constraints, `scan_en` free). A chip built against 1.0 sees the clock at the registers 2.0 ps later at SS and 1.2 ps later at FF, and some port arcs moved by up to 52 ps (integration notes, *Changes in release 1.1*).
 
-<img src="doc/img/layout.png" width="600" alt="final layout of the 1.25 GHz grade, run route-9">
+<img src="doc/img/layout.png" width="600" alt="final layout of the 1.25 GHz grade, runs route-9 and route-10">
 
-Final layout of the 1.25 GHz grade from the latest run, route-9 (downscaled from `build/hdrp_1250/reports/final.png`). Release 1.2's layout is in the route-7 record, and route-8 made it again byte for byte. Pixels enter on the west edge and SDR leaves on the east edge. The histogram region (north-west) and the curve file (above the SRAM row) are the two register-file regions, the four SRAMs stand in a row on the south edge, and the process-monitor keep-out is the hatched square in the south-west corner. Cells are coloured by unit, and grey cells are buffers, the clock tree and the top's own registers.
+Final layout of the 1.25 GHz grade (downscaled from `build/hdrp_1250/reports/final.png`). Route-9 made it, and route-10 made the same file again byte for byte. Release 1.2's layout is in the route-7 record, and route-8 made it again byte for byte. Pixels enter on the west edge and SDR leaves on the east edge. The histogram region (north-west) and the curve file (above the SRAM row) are the two register-file regions, the four SRAMs stand in a row on the south edge, and the process-monitor keep-out is the hatched square in the south-west corner. Cells are coloured by unit, and grey cells are buffers, the clock tree and the top's own registers.
 
 **RTL freeze** was declared at commit `4854143`. From there on, an RTL change needs a reason from a report, a review or a failing test, given in its commit message. One change has been made since: `meta_out_tuser` (commit `e7177ca`), from case 17 of the design review.
 
 ## Targets
 
-Slack is after extraction, with 5% OCV derates and the specification's uncertainty. The figures are release 1.2's, from run route-8, where the source says so; the rest are release 1.1's from route-6, which the ECO leaves as they were (outline, pins, keep-out, regions and clock tree are held by the sign-off command's frozen check).
+Slack is after extraction, with 5% OCV derates and the specification's uncertainty. The figures are release 1.2's, from run route-8, where the source says so; the rest are release 1.1's from route-6, which the ECO leaves as they were (outline, pins, keep-out, regions and clock tree are held by the sign-off command's frozen check). The 1.25 GHz grade's figures are in the table under release 1.3 above, and its period, port skew limit and goals in its plan section.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -89,6 +107,12 @@ The SRAM has a single typical timing and power view, so slack on paths through i
 ## Open items
 
 Nothing is open in `signoff/pending`. These are known and left as they are:
+
+* The grade's gated clock branches: after extraction 50 of its 89 gates are more than 20 ps late against the register tree at SS (35 more than 30 ps; `u_stats.g_bin[59]` at +49.7 ps and `u_dec_model.g_band[3]` at +48.3 ps), against six in release 1.1. Setup and hold meet the grade's goals with this skew, and balancing the gated branches on routed delays, which the grade's plan lists, was not done (`make grade-extracted-clock`, run record route-10).
+* The grade's band-gate clock pin `u_dec_model.g_band[2].u_gate.u_icg/CLK` reads 58.5 ps of slew at TT in the flow's final report, against the limit of 60, because its leaf net spans 66 um. Sign-off's `clocks` check reads the registers' clock pins (41.3 ps). The global-route target was raised from 55 to 57 ps for the grade, and cutting that leaf is the first change for a later grade run (run record route-9).
+* The grade's ECO route needs six rounds, the most that `eco/route.tcl` allows; rounds 3 to 5 release the same clock net against one new net (run records route-9 and route-10).
+* The databases of a rebuild can differ as files from an earlier run's from global route on, in the order of object ids, while their DEF, netlist, SPEF and GDS are equal. Release runs are compared with `make same-layout` (run record route-10).
+* The grade's chain-end flops and high-fanout nets were read and left as they are: the worst port register offset is a register-tree flop, and no net with 24 loads or more lies on the binding paths (run record route-10).
 
 * Seven mutants survive across the two draws (seeds 1 and 2). Each changes nothing at the ports at N = 17, for the reasons given in `tb/README.md`. Three survivors of earlier runs are now caught.
 * A chip built on release 1.1 still needs a reset of at least three edges (*HDRP interface*, Reset in release 1.1). Release 1.2 takes a pulse of one edge, and `rst_n` now has a setup arc across the die that the chip's reset controller must meet (integration notes, *Changes in release 1.2*).
@@ -124,6 +148,9 @@ Other targets:
 | `make compare-models BASELINE_VIEWS=dir` | every port arc of the hand-off Liberty models against an earlier release's |
 | `make eco1-port-paths` | a reading: the worst path at SS to the metadata outputs and the loads in front of their port buffers, on the 1.1 and ECO final databases |
 | `make extracted-clock`, `make slew-gap` | gate and port register skew on the final database, and slew near the limit at global route against extraction |
+| `make high-fanout`, `make chain-ends` | readings: signal nets with 24 loads or more with the worst slack through each, and each scan chain's end flops with their clock branch and arrival, on the final database at SS |
+| `make grade-extracted-clock`, `make grade-slew-gap`, `make grade-high-fanout`, `make grade-chain-ends` | the same readings on the grade's databases |
+| `make same-layout BASELINE=dir` | a reading for a release run: releases 1.1 and 1.2 against an earlier run's build folder, by DEF, netlist, SPEF less its date and GDS less its dates; `make same-layout-selftest` sees it fail on 1.1 against 1.2 |
 | `make final` | fill, GDS, extraction and final timing at the slow, fast and typical corners |
 | `make handoff` | hand-off views in `build/hdrp/handoff/` (GDS, abstract LEF, netlists, SPEF, SDC by mode and corner, Liberty at SS and FF), each read back once |
 | `make eco1-src`, `make eco1-synth` | the release 1.2 patches applied to a copy of the sources in `build/hdrp_eco1/src/`, and its synthesis with 1.1's script |
@@ -135,7 +162,8 @@ Other targets:
 | `make grade-handoff`, `make grade-checks`, `make grade-compare-models` | the grade's hand-off views, own checks (floorplan against 1.1's outline with the utilization ceiling, reset, scan, Vt, clock, hand-off read) and its port arcs against 1.2's |
 | `make grade-worst-paths PATHS_STAGE=4_cts` | a reading: the 200 worst setup endpoints at SS of a stage, sorted by unit and interface |
 | `make layer-rc-fit` | a reading: per-layer resistance and capacitance fitted to extraction on a routed database, written as `flow/layer_rc.tcl`, which no stage reads |
-| `make signoff` | everything above, then the sign-off command and the own checks on releases 1.1 and 1.2 and on the grade. A configuration with rows in `runs/signoff.csv` is held to them; `make signoff-record NAME=...` writes a configuration's rows anew |
+| `SLVT_STAGES=...` | a make setting: the repairs before the timing ECO that may use SLVT cells, `cts` and `grt` by default, as every release has used them |
+| `make signoff` | everything above, then the sign-off command and the own checks on releases 1.1 and 1.2 and on the grade, and the grade's port arcs against 1.2's. A configuration with rows in `runs/signoff.csv` is held to them; `make signoff-record NAME=...` writes a configuration's rows anew |
 | `make own-checks` | scan shift through every chain, four-state reset simulation (Icarus), Vt mix, clock figures, the ECO guards on planted faults, the hand-off views read together in a small top, and a self-test of each on broken inputs |
 | `make power-sources` | regenerates the sign-off feed points from the grid |
 
