@@ -61,8 +61,8 @@ signoff-1.1: final handoff
 
 # SAME LAYOUT
 # A reading for a release run: BASELINE names the build folder of an earlier run's clone, and releases 1.1
-# and 1.2 are compared with their namesakes there (DEF, netlist and SPEF less its date line). The
-# self-test compares 1.1 with 1.2, which must differ.
+# and 1.2 are compared with their namesakes there (DEF, netlist, SPEF less its date line and GDS less its
+# dates). The self-test compares 1.1 with 1.2, which must differ.
 .PHONY: same-layout same-layout-selftest
 same-layout:
 	@test -n "$(BASELINE)" || { echo "same-layout: set BASELINE to an earlier run's build folder"; exit 1; }

@@ -50,6 +50,8 @@ def records(path):
     while at < len(data):
         length = int.from_bytes(data[at:at + 2], "big")
         if length < 4:
+            # Zero padding after the last record, or a broken record: the rest is compared as bytes.
+            yield data[at:]
             break
         kind = data[at + 2]
         yield data[at + 2:at + 4] if kind in (0x01, 0x05) else data[at:at + length]
