@@ -299,7 +299,7 @@ Clock and reset
 ===============
 
 * ``clk`` is the block's one clock, 1.125 GHz (888 ps) in functional mode and 100 MHz in scan shift. It enters on the south edge, east of the SRAM row. The clock tree starts at the pin, and the block's insertion delay is given in its Liberty model.
-* ``rst_n`` is a synchronous active-low reset from the chip's reset controller, in the ``clk`` domain. It has the same input budget as a data input (445 ps after the clock at the block's registers). Hold it low for at least three rising edges of ``clk`` (*HDRP interface*, Reset). A reset of the block alone can cut a metadata packet short, so the chip's metadata sink must start each packet on ``meta_out_tuser`` and drop a part-received one, and the SDR sink must wait for the next ``sdr_out_tuser[0]``.
+* ``rst_n`` is a synchronous active-low reset from the chip's reset controller, in the ``clk`` domain. It has the same input budget as a data input (445 ps after the clock at the block's registers). From release 1.2 a pulse of one edge or more is enough. A chip built on release 1.1 holds it low for at least three edges (*HDRP interface*, Reset). A reset of the block alone can cut a metadata packet short, so the chip's metadata sink must start each packet on ``meta_out_tuser`` and drop a part-received one, and the SDR sink must wait for the next ``sdr_out_tuser[0]``.
 * ``scan_en`` selects scan shift. It is a static signal in functional mode and must be low there.
 
 Budgets

@@ -121,7 +121,7 @@ On the SDR port an even line's beats have both chroma fields zero and ``tuser[1]
 Configuration beats
 ===================
 
-A beat with ``pix_in_tuser[1]`` high writes one configuration register: ``tdata[39:32]`` is the address and ``tdata[31:0]`` the value. ``tuser[0]`` is ignored on such a beat and ``tlast`` marks the end of a packet but has no other effect. A configuration beat is consumed by the input stage, never reaches the SDR port and takes no output buffer room. A write whose value is out of range, or whose address is not in the table, is ignored and sets ``CONFIG_ERROR`` in the next packet header.
+A beat with ``pix_in_tuser[1]`` high writes one configuration register: ``tdata[39:32]`` is the address and ``tdata[31:0]`` the value. ``tuser[0]`` is ignored on such a beat and ``tlast`` marks the end of a packet but has no other effect. A configuration beat is consumed by the input stage, never reaches the SDR port and takes no output buffer room. ``pix_in_tready`` is low in the cycle after each configuration beat, so a packet of n beats takes 2n cycles. A write whose value is out of range, or whose address is not in the table, is ignored and sets ``CONFIG_ERROR`` in the next packet header.
 
 .. list-table::
    :header-rows: 1
@@ -192,7 +192,7 @@ A value is legal only if the whole 32-bit field is, so a ``WIDTH`` write of 0x00
 Metadata packets
 ================
 
-One packet follows each load: packet 0 after the reset load, and packet N+1 after frame N. Packet P carries the parameters for frame P and, except packet 0, the statistics of frame P-1. Every packet has 92 words, the first with ``tuser`` and the last with ``tlast``. No other word has either. A sink finds the start of a packet from ``tuser`` alone, because any data value can occur in the statistics words.
+One packet is sent for each load: packet 0 for the reset load, and packet P+1 for the load after frame P. Packet P carries the parameters for frame P and, except packet 0, the statistics of frame P-1. Every packet has 92 words, the first with ``tuser`` and the last with ``tlast``. No other word has either. A sink finds the start of a packet from ``tuser`` alone, because any data value can occur in the statistics words.
 
 .. list-table::
    :header-rows: 1
@@ -250,7 +250,7 @@ Words 0 to 86 are the header and statistics, and words 87 to 91 the parameters. 
      - a line reached its width on a beat without ``tlast``
    * - 4
      - ``EARLY_SOF``
-     - a frame closed on a ``tuser[0]`` before its last line
+     - a ``tuser[0]`` arrived while a frame was open
    * - 5
      - ``DROPPED``
      - ``DROPPED`` is not zero
@@ -264,9 +264,9 @@ Words 0 to 86 are the header and statistics, and words 87 to 91 the parameters. 
 Normal operation
 ================
 
-After reset the block runs the reset load, sends packet 0 and then raises ``pix_in_tready``. Video beats without ``tuser[0]`` are dropped until one with ``tuser[0]`` opens a frame. The frame then takes ``WIDTH / 2`` beats per line for ``HEIGHT`` lines. The SDR port carries the frame 7 cycles after the input, and with ``sdr_out_tready`` high the input accepts a beat in every cycle of a frame. After the frame's last beat ``pix_in_tready`` falls, the engine loads the curves for the next frame, and the metadata port sends the packet. ``pix_in_tready`` rises again once the load has ended and the packet's last word has been accepted.
+After reset the block runs the reset load and sends packet 0 while it runs. ``pix_in_tready`` then rises as after any load. Video beats without ``tuser[0]`` are dropped until one with ``tuser[0]`` opens a frame. The frame then takes ``WIDTH / 2`` beats per line for ``HEIGHT`` lines. The SDR port carries the frame 7 cycles after the input, and with ``sdr_out_tready`` high the input accepts a video beat in every cycle of a frame, except the cycle after a configuration beat. After the frame's last beat ``pix_in_tready`` falls, the engine loads the curves for the next frame, and the metadata port sends the packet. ``pix_in_tready`` rises again once the load has ended and the packet's last word has been accepted.
 
-With the packet already accepted, the first edge at which ``pix_in_tready`` is high after a load is exactly two edges after the last curve-table write. The bench takes the load time as that edge, less two, less the edge that accepted the frame's last beat.
+The first edge at which ``pix_in_tready`` is high after a load is two edges after the latest of these: the last curve-table write, the edge that accepts the packet's last word, and, if the output buffer is full then, the SDR transfer that frees an entry. When the table write is the latest of the three, the bench takes the load time as that edge, less two, less the edge that accepted the frame's last beat.
 
 Back-pressure
 -------------
@@ -286,7 +286,7 @@ The block recovers from every malformed stream by the next start of frame, and r
    * - short line: ``tlast`` before the line's last beat
      - The line closes after that beat and the rest is padded. ``SHORT_LINE``.
    * - long line: the line's last beat has no ``tlast``
-     - The line closes at its width. Following video beats are dropped and counted up to and including the next one with ``tlast``. ``LONG_LINE``, and ``DROPPED`` if any beat was dropped. A ``tuser[0]`` among the dropped beats acts as an early start of frame.
+     - The line closes at its width. Following video beats are dropped and counted up to and including the next one with ``tlast``. A ``tuser[0]`` among them is not dropped and acts as an early start of frame. On a frame's last line the frame closes at its width, and the beats that follow are handled as before a start of frame. ``LONG_LINE``, and ``DROPPED`` if any beat was dropped.
    * - missing start of frame
      - Video beats are dropped and counted until one with ``tuser[0]``. ``DROPPED``.
    * - early start of frame: ``tuser[0]`` while a frame is open
@@ -318,6 +318,8 @@ A pulse may be of any length from one edge up. Below, E0 is the first edge that 
      - Every handshake output is low, so no transfer completes at any edge from E1 to EL+3. No output port loads a beat or word while its unit's reset register is set, so the first beat or word that the SDR or metadata port can offer is loaded at EL+3 at the earliest.
    * - first cycle after reset
      - ``pix_in_tready`` is low, so a beat offered then is not taken. It stays low through the reset load and packet 0.
+   * - reset load
+     - Packet 0 is sent while it runs. Its last curve-table write is at EL + 71 + 25N, where N is the number of entries in each curve table (17 as built).
    * - reset during a frame
      - The frame is abandoned. The SDR port stops, leaving its line without ``tlast``, and beats in the output buffer are discarded. The sink must resynchronize on the next ``tuser[0]``.
    * - reset during a load or a packet

@@ -195,7 +195,7 @@ Steps of a frame load
 
    Both bins exist, because ``cum_63 = COUNT``, ``LO_THRESHOLD < 1024`` and ``COUNT > 0``.
 3. **Mean and scene cut.** ``mean_r = floor(SUM / COUNT)``. ``cut = first or |mean_r - prev_mean| > SCENE_THRESHOLD``. Then ``prev_mean = mean_r`` and ``first = 0``.
-4. **Smoothing.** For each ``p`` in ``lo``, ``hi`` and ``mean``: if ``cut``, ``p_s = p_r``; otherwise ``p_s = p_s + floor(((p_r - p_s) * alpha + 128) / 256)``. Then ``hi_s = max(hi_s, lo_s + 64)``. The correction keeps the curve's two ends at least 64 codes apart, which rounding alone would not, since it can move both ends by a code each frame. ``lo_s`` never exceeds 959, so ``hi_s`` stays within 10 bits.
+4. **Smoothing.** For each ``p`` in ``lo``, ``hi`` and ``mean``: if ``cut``, ``p_s = p_r``; otherwise ``p_s = p_s + floor(((p_r - p_s) * alpha + 128) / 256)``. Then ``hi_s = max(hi_s, lo_s + 64)``. Rounding alone keeps the two ends at least 64 codes apart, so this correction never changes ``hi_s``. ``lo_s`` never exceeds 959, so ``hi_s`` stays within 10 bits.
 5. **Trims.** For each band ``b``: ``over_b = BAND[b] > (BAND_LIMIT[b] << 12)`` and ``trim[b] = min(15, (cut ? 0 : trim[b]) + over_b)``. A band whose reconstruction error exceeds its limit loses a sixteenth of its chroma gain per frame, and a scene cut gives all gains back.
 6. **Curves**, from ``lo = lo_s``, ``hi = hi_s``, ``m = clamp(mean_s, lo + 1, hi - 1)`` (the knee) and ``K`` (the knee's SDR target), as below.
 

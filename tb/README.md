@@ -85,7 +85,7 @@ A reset that holds `rst_n` low for a single edge while a line is being received 
 
 We found this with a trial case outside the bench (a reset of one edge after beat 2 of the first line). It is not a bench run, because it fails on the frozen RTL and a failing run would stop the mutant check.
 
-The RTL was not changed. The interface now requires `rst_n` to be held low for at least three rising edges (*HDRP interface*, section Reset), so a reset of one edge is outside it. The bench's own one-edge reset in `malformed` stays as it is. It falls where `pix_in_tready` is already low for padding, and it is the case that catches mutant 105 of seed 2.
+The release 1.1 RTL was not changed. That release requires `rst_n` to be held low for at least three rising edges (*HDRP interface*, Reset in release 1.1), so a reset of one edge is outside it. The bench's own one-edge reset in `malformed` stays as it is. It falls where `pix_in_tready` is already low for padding, and it is the case that catches mutant 105 of seed 2.
 
 ## What was run
 
